@@ -89,3 +89,13 @@ load_ff   = 20
 [[goal]]
 figure = "bench_block_cycles"
 max    = 5205
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die 2,689.16 x 1,689.12 um, fixed at RTL freeze from 54% starting
+# utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 4542314

@@ -53,9 +53,11 @@ The design is signed off at the specification's targets in the base
 revision: SO3 ended SIGNOFF PASS, with 29 checks passed and frozen, rebuilt,
 levels, faults and record not applicable (runs 004 to 006 record the three
 whole runs and what failed on the way). No sign-off item is pending.
-signoff/pending holds rows of the project's own: the locked limits plan
-166,000 cells where the specification plans about 83,000, and the ECO
-density provision below.
+The locked limits' 166,000 cells are a ceiling at twice the planned size,
+because synthesis settings alone move the count by about half, and the size
+row above still reports against the specification's planned 83,000.
+signoff/pending holds rows of the project's own for the ECO provisions
+below.
 
 Own checks, which the sign-off command does not make, pass on the layout of
 ab21cff, but for the ECO density check below: the X check after reset, the
