@@ -54,6 +54,52 @@ report_checks -unconstrained -format end -group_path_count 100 > $reports/uncons
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 check_setup -verbose > $reports/check_setup.rpt
 
+# Worst paths with the stage that takes most of each: the largest step of
+# arrival along the data path, a cell arc or the wire into a pin.
+proc write_worst_paths {path_delay count file} {
+  set ends [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+  }}} $ends] 0 [expr {$count - 1}]]
+  set out [open $file w]
+  puts $out "# slack_ns startpoint endpoint dominant_stage stage_ns data_cells_ns data_wires_ns"
+  foreach end $ends {
+    set points [get_property $end points]
+    set previous ""
+    set cells 0.0
+    set wires 0.0
+    set worst 0.0
+    set stage ""
+    foreach point $points {
+      set arrival [get_property $point arrival]
+      set pin [get_property $point pin]
+      if {$previous ne ""} {
+        set step [expr {$arrival - $previous}]
+        if {[get_property $pin direction] eq "input"} {
+          set wires [expr {$wires + $step}]
+          set name "wire:[get_full_name $pin]"
+        } else {
+          set cells [expr {$cells + $step}]
+          set instance [get_property $pin instance]
+          set name "cell:[get_property [get_property $instance liberty_cell] name]:[get_full_name $instance]"
+        }
+        if {$step > $worst} {
+          set worst $step
+          set stage $name
+        }
+      }
+      set previous $arrival
+    }
+    puts $out [format "%.3f %s %s %s %.3f %.3f %.3f" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+      $stage $worst $cells $wires]
+  }
+  close $out
+}
+
+write_worst_paths max 10 $reports/worst_setup.txt
+write_worst_paths min 5  $reports/worst_hold.txt
+
 set wns  [worst_slack -max]
 set tns  [total_negative_slack -max]
 set hold [worst_slack -min]
