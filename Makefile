@@ -224,7 +224,7 @@ early: place
 SIGNOFF_CONFIG   := signoff/$(DESIGN_TOP).toml
 FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-test docs cases function ci power-sources signoff eco-density
+.PHONY: model-test docs cases function ci power-sources signoff eco-room eco-density
 
 model-test:
 	python3 -m unittest discover -s model
@@ -256,9 +256,21 @@ signoff: layout check-route xcheck
 	$(MAKE) -s utilization
 	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-$(SIGNOFF_REV)
 
-# Placement density within 50 um of the ECO sites, on the routed database
-eco-density: finish
-	python3 scripts/eco_density.py --def $(LAYOUT_DIR)/8_final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+# Room kept for the ECOs on the routed database: placement density within
+# 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
+# of the capture unit's blanking logic, timed at the typical corner.
+export TYPICAL_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RCX_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+eco-room: finish
+	@$(STAMP) $(B)/stamps/eco_room.stamp \
+	  --inputs $(B)/stamps/finish.stamp flow/setup.tcl flow/eco_room.tcl constraints/func.sdc constraints/common.sdc \
+	  --settings $(STAGE_SETTINGS) TYPICAL_LIB=$(TYPICAL_LIB) RCX_RULES_NOM=$(RCX_RULES_NOM) \
+	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/9_eco_room.log flow/eco_room.tcl
+
+eco-density: eco-room
+	python3 scripts/eco_density.py --def $(LAYOUT_DIR)/8_final.def --sites $(LAYOUT_DIR)/eco_sites.txt \
+	  --leaves $(LAYOUT_DIR)/reports/eco_room/leaves.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 # The feed points follow the frozen outline's straps; the file is committed.
 power-sources: finish

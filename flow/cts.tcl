@@ -23,6 +23,7 @@ foreach mode {func shift} {
 }
 layout_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_eco_sites
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

@@ -18,6 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 source [file join [file dirname [info script]] read_registers.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+pad_eco_sites
 global_placement -timing_driven -incremental -density 0.60
 save_stage 4_global
 

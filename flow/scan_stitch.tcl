@@ -7,6 +7,7 @@ load_stage 4_place
 read_sdc constraints/shift.sdc
 layout_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_eco_sites
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -189,5 +189,47 @@ class Utilization(CheckTest):
         self.assert_fail(self.utilization(layout), "routed: no standard cell")
 
 
+# ----------------------------------------------------------------------------
+# ECO room
+# ----------------------------------------------------------------------------
+
+
+class EcoDensity(CheckTest):
+
+    CASE = CASES / "eco_density"
+
+    def eco_density(self, layout=None, sites=None, leaves=None):
+        command = ["python3", "scripts/eco_density.py",
+                   "--def", str(layout or self.CASE / "layout.def"),
+                   "--sites", str(sites or self.CASE / "sites.txt"),
+                   "--leaves", str(leaves or self.CASE / "leaves.txt"),
+                   "--lef", str(self.CASE / "cells.lef")]
+        result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+        return result.returncode, result.stdout + result.stderr
+
+    def test_room_kept(self):
+        self.assert_pass(self.eco_density(), "11 spare sinks (within 10 needed)")
+
+    def test_dense_site(self):
+        blocks = "".join(f"    - u_engine.dense_{x}_{y} eco_wide + PLACED ( {x}000 {y}000 ) N ;\n"
+                         for x in (50, 110) for y in (50, 110))
+        layout = self.copy(self.CASE / "layout.def", "END COMPONENTS", blocks + "END COMPONENTS")
+        self.assert_fail(self.eco_density(layout=layout), "MISS, over 60 %")
+
+    def test_leaf_slew_used_up(self):
+        leaves = self.copy(self.CASE / "leaves.txt", "14 0.0900", "14 0.1490")
+        self.assert_fail(self.eco_density(leaves=leaves), "5 spare sinks (MISS, under 10 needed)")
+
+    def test_unparsed_leaf_line(self):
+        leaves = self.copy(self.CASE / "leaves.txt", "leaf_far clk_core 0", "leaf_far clk_core")
+        self.assert_fail(self.eco_density(leaves=leaves), "unparsed line")
+
+    def test_site_missing_from_layout(self):
+        sites = self.copy(self.CASE / "sites.txt", "capture u_capture.site_0", "capture u_capture.gone")
+        text = sites.read_text().replace("u_capture.site_", "u_capture.gone_")
+        sites.write_text(text)
+        self.assert_fail(self.eco_density(sites=sites), "MISS no cell of the capture")
+
+
 if __name__ == "__main__":
     unittest.main()
