@@ -128,6 +128,7 @@ is taken at each rising edge of clk_core at which ``fe_valid`` is 1 while
 CONTROL.run is 1. ``fe_valid`` may be 1 in any cycle, and at 20.46 Msps it is
 1 on average once in 5.083 cycles. A sample taken with ``fe_blank`` at 1 is
 stored as I = 0, Q = 0, counts as a sample and is left out of the histogram.
+In the eco2 revision a hold-off extends each blanking pulse (section 10).
 
 The 40-bit sample counter counts all samples taken. It is cleared by the
 core reset only, and is read through SAMPLES_LO and SAMPLES_HI.
@@ -342,9 +343,9 @@ for A or B, and GCH for the channels of a group (28 at 14 engines).
      -
      - 11:8
      - hold_off
-     - R
+     - RW
      - 0
-     - reserved, reads 0 (ECO 2)
+     - blanking hold-off H in samples, eco2 only
    * - 0x0002
      - STATUS
      - 0, 1
@@ -377,9 +378,9 @@ for A or B, and GCH for the channels of a group (28 at 14 engines).
      -
      - 8
      - blank
-     - R
+     - W1C
      - 0
-     - reserved, reads 0 (ECO 2)
+     - sample blanked by the hold-off, eco2 only
    * - 0x0003
      - OVERRUN
      - 15:0, 31:16
@@ -570,9 +571,9 @@ for A or B, and GCH for the channels of a group (28 at 14 engines).
      - undefined
      - group B context store
 
-A write to LOAD_CMD_g or READ_CMD_g with go at 0 has no effect. In the eco2
-revision CONTROL.hold_off is read-write and STATUS.blank is write-1-to-clear,
-with the function given in the Ilminster-CORR specification, section 10.
+A write to LOAD_CMD_g or READ_CMD_g with go at 0 has no effect.
+CONTROL.hold_off and STATUS.blank exist in the eco2 revision only (section
+10). In the base and eco1 revisions both read 0 and ignore writes.
 
 7 Context store
 ===============
@@ -804,3 +805,112 @@ resource, or a resource reaches its limit.
    * - Order of records at the stream
      - Free between channels, groups and time marks. Fixed within one channel
        (section 4).
+
+10 Blanking hold-off (eco2 revision)
+====================================
+
+This section applies to the eco2 revision only. The hold-off H is
+CONTROL.hold_off, 0 to 15 samples, and resets to 0. Each blanking pulse is
+extended by H samples. While H is unchanged within a run, a sample is treated
+as blanked when it is taken with ``fe_blank`` at 1, or when one of the H
+samples taken before it in the same run was. A sample treated as blanked
+is stored as I = 0, Q = 0, counts as a sample and is left out of the
+histogram, exactly like a sample taken with ``fe_blank`` at 1. The hold-off
+counts samples taken, not cycles, and runs on across block ends.
+
+The capture unit keeps a 4-bit hold-off count, which is 0 after a core reset.
+Each sample taken with ``fe_blank`` at 1 loads the count with H. Each sample
+taken with ``fe_blank`` at 0 while the count is above 0 is treated as blanked
+and counts it down by 1. The extension therefore starts at the first sample
+taken after the last sample of a pulse and covers the next H samples taken.
+A pulse of one sample and a pulse of many samples are extended alike.
+``fe_blank`` in a cycle in which no sample is taken has no effect. With H = 0
+since the start of the run, the count stays 0 and the block behaves exactly
+as the base revision.
+
+STATUS.blank sets at each sample taken with ``fe_blank`` at 0 that the
+hold-off blanks. Samples taken with ``fe_blank`` at 1 do not set it, so it
+never sets with H = 0. Like the other STATUS bits it is cleared by writing 1,
+a write of 0 leaves it unchanged, and a read has no side effect. A sample
+blanked by the hold-off in the cycle of the clearing write leaves it set.
+
+Table 10 shows the samples of an example with H = 2. The count is the value
+before the sample.
+
+.. list-table:: Table 10. Hold-off example, H = 2
+   :header-rows: 1
+   :widths: 25 8 8 8 8 8 8 8 8 8
+
+   * - Sample taken
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``fe_blank``
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Count
+     - 0
+     - 0
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 0
+     - 0
+   * - Treated as blanked
+     - no
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+     - no
+     - no
+   * - Sets STATUS.blank
+     - no
+     - no
+     - no
+     - yes
+     - no
+     - yes
+     - yes
+     - no
+     - no
+
+Table 11 gives the outcome of the cases that meet a running hold-off.
+
+.. list-table:: Table 11. Hold-off outcomes
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Sample taken with ``fe_blank`` at 1 while the count is above 0
+     - The count is loaded with H again, so the hold-off restarts from the
+       end of the new pulse.
+   * - CONTROL.hold_off written while the count is above 0
+     - The count runs down from its value. The new H applies from the next
+       sample taken with ``fe_blank`` at 1.
+   * - CONTROL written with run at 0
+     - The count is held at 0 while run is 0, so the next run starts
+       without a hold-off. Note that a write of CONTROL sets run and
+       hold_off together.
+   * - Core reset
+     - H, the count and STATUS.blank clear. The hold-off ends with the
+       reset, and the first sample after it is blanked only by its own
+       ``fe_blank``. A clk_reg reset has no effect on them.
