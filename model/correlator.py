@@ -19,6 +19,7 @@ OPERAND_LIMIT = (1 << 23) - 1
 DEFAULT_ENGINES = 14
 
 ADDR_CONTROL = 0x0001
+ADDR_STATUS = 0x0002
 ADDR_GAIN_CTRL = 0x0007
 ADDR_CHAN_EN = (0x0010, 0x0011)
 ADDR_LOAD_CMD = (0x0012, 0x0013)
@@ -26,6 +27,9 @@ ADDR_CONTEXT = (0x1000, 0x1100)
 
 END_OF_PAIRS = 0xFFFFFFFFFFFF
 END_OF_RECORDS = 0xFFFFFFFFFFFFFFFF
+
+REVISIONS = ("base", "eco1", "eco2")
+STATUS_BLANK = 1 << 8
 
 
 class ModelError(Exception):
@@ -145,14 +149,31 @@ def histogram_bin(value):
 class Capture:
     gain_ctrl: int = 0
     gain: int = 32
+    hold_off: int = 0
+    hold_count: int = 0
+    held: int = 0
+    blank_status: int = 0
+
+    def blank_sample(self, blank):
+        """Whether a sample is stored as 0, by its own blank bit or by the eco2 hold-off."""
+        if blank:
+            self.hold_count = self.hold_off
+            return True
+        if self.hold_count:
+            self.hold_count -= 1
+            self.held += 1
+            self.blank_status = 1
+            return True
+        return False
 
     def take_block(self, words):
         """Blanks and bins one block; returns (stored samples, histogram, new gain code)."""
         stored = []
         counts = [0, 0, 0, 0]
+        self.held = 0
         for word in words:
             i, q, blank = unpack_sample(word)
-            if blank:
+            if self.blank_sample(blank):
                 stored.append((0, 0))
                 continue
             stored.append((i, q))
@@ -409,9 +430,12 @@ class PartialSum:
 # ----------------------------------------------------------------------------
 
 class Correlator:
-    def __init__(self, engines=DEFAULT_ENGINES):
+    def __init__(self, engines=DEFAULT_ENGINES, revision="base"):
         if engines % 2 or not 6 <= engines <= 14:
             raise ModelError("ENGINES must be even, 6 to 14")
+        if revision not in REVISIONS:
+            raise ModelError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+        self.revision = revision
         self.group_engines = engines // 2
         self.group_channels = 4 * self.group_engines
         self.stores = [[None] * 256, [None] * 256]
@@ -424,6 +448,7 @@ class Correlator:
         self.records = {channel: [] for channel in range(2 * self.group_channels)}
         self.gains = []
         self.histograms = []
+        self.held = []
         self.blocks = 0
 
     def channel_number(self, group, group_channel):
@@ -467,12 +492,22 @@ class Correlator:
             self.capture.gain_ctrl = data
         elif address == ADDR_CONTROL:
             self.run = data & 1
+            if self.revision == "eco2":
+                self.capture.hold_off = (data >> 8) & 0xF
+            if not self.run:
+                self.capture.hold_count = 0
+        elif address == ADDR_STATUS and data & STATUS_BLANK:
+            self.capture.blank_status = 0
+
+    def status_blank(self):
+        return self.capture.blank_status
 
     # one block through capture and both groups
     def take_block(self, words, loads=()):
         stored, counts, gain = self.capture.take_block(words)
         self.histograms.append(counts)
         self.gains.append(gain)
+        self.held.append(self.capture.held)
         for address, data in loads:
             self.write(address, data)
         for group in (0, 1):
@@ -512,24 +547,32 @@ class Correlator:
         return ordered
 
 
-def run_case(setup, samples, loads=None, engines=DEFAULT_ENGINES, gain_writes=None):
+def run_case(setup, samples, loads=None, engines=DEFAULT_ENGINES, gain_writes=None,
+             revision="base", control_writes=None):
     """Runs register writes, then every complete block of samples (words as in samples.hex).
 
     loads maps a block index to register writes that take effect before that block is processed.
     gain_writes maps a block index to GAIN_CTRL writes made before the block's first sample.
+    control_writes maps a block index to a CONTROL word written before the block's first sample,
+    which must keep run at 1.
     """
-    model = Correlator(engines)
+    model = Correlator(engines, revision)
     for address, data in setup:
         model.write(address, data)
     if not model.run:
         return model
     loads = loads or {}
     gain_writes = gain_writes or {}
+    control_writes = control_writes or {}
     for block in range(len(samples) // BLOCK_SAMPLES):
         for address, data in gain_writes.get(block, ()):
             if address != ADDR_GAIN_CTRL:
                 raise ModelError(f"block write to {address:04X}: only GAIN_CTRL is timed by block")
             model.write(address, data)
+        if block in control_writes:
+            if not control_writes[block] & 1:
+                raise ModelError(f"CONTROL write before block {block} clears run")
+            model.write(ADDR_CONTROL, control_writes[block])
         words = samples[block * BLOCK_SAMPLES:(block + 1) * BLOCK_SAMPLES]
         model.take_block(words, loads.get(block, ()))
     return model

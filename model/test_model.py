@@ -13,7 +13,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from correlator import (BLOCK_SAMPLES, MASK32, MASK48, OPERAND_LIMIT, PROMPT, ROTATION, WIPE_OFF,
+from correlator import (ADDR_CONTROL, ADDR_STATUS, BLOCK_SAMPLES, MASK32, MASK48, OPERAND_LIMIT,
+                        PROMPT, ROTATION, STATUS_BLANK, WIPE_OFF,
                         ChannelParams, ChannelState, Correlator, Dump, ModelError, PartialSum,
                         advance_state, initial_state, make_record, operand, pack_sample, read_pairs,
                         read_records, read_samples, record_fields, run_case, run_pass, signed,
@@ -515,6 +516,110 @@ class CaptureTests(unittest.TestCase):
         self.assertEqual(model.capture.take_block(loud)[2], 63)
         model.write(0x0007, 17 << 24)
         self.assertEqual(model.capture.take_block(loud)[2], 17)
+
+
+def hold_off_model(hold_off, revision="eco2"):
+    model = Correlator(revision=revision)
+    model.write(ADDR_CONTROL, hold_off << 8 | 1)
+    return model
+
+
+def blanked_samples(model, blanks, first=0):
+    """Indices of the samples that one block stores as 0, for samples that are never 0."""
+    words = [pack_sample(1, -1, int(n in blanks)) for n in range(first, first + BLOCK_SAMPLES)]
+    stored, counts, _ = model.capture.take_block(words)
+    zeros = {first + n for n, sample in enumerate(stored) if sample == (0, 0)}
+    assert counts == [2 * (BLOCK_SAMPLES - len(zeros)), 0, 0, 0], "histogram counts a blanked sample"
+    return zeros
+
+
+class HoldOffTests(unittest.TestCase):
+
+    def test_zero_hold_off_is_base(self):
+        rng = random.Random(5)
+        blanks = {rng.randrange(BLOCK_SAMPLES) for _ in range(200)}
+        for revision in ("base", "eco1", "eco2"):
+            with self.subTest(revision=revision):
+                model = hold_off_model(0, revision)
+                self.assertEqual(blanked_samples(model, blanks), blanks)
+                self.assertEqual(model.status_blank(), 0)
+                self.assertEqual(model.held, [])
+
+    def test_field_is_ignored_before_eco2(self):
+        for revision in ("base", "eco1"):
+            with self.subTest(revision=revision):
+                model = hold_off_model(15, revision)
+                self.assertEqual(blanked_samples(model, {10}), {10})
+                self.assertEqual(model.status_blank(), 0)
+        with self.assertRaises(ModelError):
+            Correlator(revision="eco3")
+
+    def test_pulse_is_extended_by_hold_off_samples(self):
+        for hold_off in (1, 2, 15):
+            for length in (1, 2, 40):
+                with self.subTest(hold_off=hold_off, length=length):
+                    model = hold_off_model(hold_off)
+                    pulse = set(range(100, 100 + length))
+                    extension = set(range(100 + length, 100 + length + hold_off))
+                    self.assertEqual(blanked_samples(model, pulse), pulse | extension)
+                    self.assertEqual(model.capture.held, hold_off)
+                    self.assertEqual(model.status_blank(), 1)
+
+    def test_interface_example(self):
+        # Pulses at samples 1, 2 and 4 with H = 2
+        model = hold_off_model(2)
+        blanks = {1, 2, 4}
+        self.assertEqual(blanked_samples(model, blanks), {1, 2, 3, 4, 5, 6})
+        self.assertEqual(model.capture.held, 3)
+
+    def test_pulse_within_hold_off_restarts_it(self):
+        model = hold_off_model(15)
+        blanks = {200, 210, 211, 226, 300}
+        expected = set(range(200, 242)) | set(range(300, 316))
+        self.assertEqual(blanked_samples(model, blanks), expected)
+        self.assertEqual(model.capture.held, len(expected) - len(blanks))
+
+    def test_hold_off_crosses_the_block_end_with_its_own_count(self):
+        model = hold_off_model(15)
+        self.assertEqual(blanked_samples(model, {BLOCK_SAMPLES - 1}), {BLOCK_SAMPLES - 1})
+        model.write(ADDR_CONTROL, 0x001)
+        first = BLOCK_SAMPLES
+        blanks = {first + 500}
+        expected = set(range(first, first + 15)) | blanks
+        self.assertEqual(blanked_samples(model, blanks, first), expected)
+
+    def test_run_clear_ends_the_hold_off(self):
+        model = hold_off_model(15)
+        blanked_samples(model, {BLOCK_SAMPLES - 1})
+        model.write(ADDR_CONTROL, 0xF00)
+        model.write(ADDR_CONTROL, 0xF01)
+        self.assertEqual(blanked_samples(model, set()), set())
+
+    def test_status_bit_is_write_one_to_clear(self):
+        model = hold_off_model(1)
+        blanked_samples(model, {7})
+        self.assertEqual(model.status_blank(), 1)
+        for data in (0, 0x3F, ~STATUS_BLANK & MASK32):
+            model.write(ADDR_STATUS, data)
+            self.assertEqual(model.status_blank(), 1)
+        model.write(ADDR_STATUS, STATUS_BLANK)
+        self.assertEqual(model.status_blank(), 0)
+        blanked_samples(model, {BLOCK_SAMPLES - 1})
+        self.assertEqual(model.status_blank(), 0)
+
+    def test_cases_at_zero_hold_off_match_base(self):
+        for name in ("blank_gain", "bypass"):
+            with self.subTest(case=name):
+                folder = CASES_DIR / name
+                setup = read_pairs(folder / "setup.hex")
+                samples = read_samples(folder / "samples.hex")
+                gain_writes = {}
+                if (folder / "gain_ctrl.hex").is_file():
+                    pairs = read_pairs(folder / "gain_ctrl.hex")
+                    gain_writes = {block: [pair] for block, pair in enumerate(pairs)}
+                model = run_case(setup, samples, gain_writes=gain_writes, revision="eco2")
+                self.assertEqual(model.expected_records(), read_records(folder / "expected.hex"))
+                self.assertEqual(sum(model.held), 0)
 
 
 class RegisterTests(unittest.TestCase):
