@@ -246,15 +246,20 @@ ci:
 	bash scripts/ci.sh
 
 # The whole sign-off reads the layout under build/, as its configuration
-# names it, so this target runs with the default BUILD.
-SIGNOFF_REV    ?= base
-SIGNOFF_RECORD ?=
+# names it, so these targets run with the default BUILD. Each revision's
+# figures are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
+SIGNOFF_RECORD ?= --record
 
-signoff: layout check-route xcheck
+.PHONY: signoff-base
+
+signoff: signoff-base
+
+signoff-base: layout check-route xcheck
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v
 	$(MAKE) -s skew SKEW_STAGE=8_final
 	$(MAKE) -s utilization
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-$(SIGNOFF_REV)
+	$(MAKE) -s eco-density
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
