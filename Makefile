@@ -400,3 +400,33 @@ utilization:
 
 test-checks:
 	python3 -m unittest discover -s tests -p 'test_own_checks.py'
+
+# ----------------------------------------------------------------------------
+# Partial-sum pipeline unit bench
+# ----------------------------------------------------------------------------
+
+# PSUM_UNIT_RTL names the pipeline source, so that a changed copy can be run,
+# and PSUM_UNIT_ARGS passes plusargs such as +seed=N.
+PSUM_UNIT_DIR     ?= $(CHECK_DIR)/psum_unit
+PSUM_UNIT_RTL     ?= rtl/psum_pipeline.sv
+PSUM_UNIT_SOURCES := rtl/sine_table.sv rtl/phase_rotator.sv rtl/product_unit.sv rtl/record_queue.sv \
+                     $(PSUM_UNIT_RTL) rtl/sram_256x32.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+                     tb/psum_pipeline_tb.sv
+
+.PHONY: psum-unit psum-unit-verilator test-psum-unit
+
+psum-unit:
+	python3 scripts/run_simulation.py --sources $(PSUM_UNIT_SOURCES) --file-list $(PSUM_UNIT_DIR)/files.f \
+	  --log $(PSUM_UNIT_DIR)/psum_unit.log --pass-line '^BENCH PASS' \
+	  -- $(call SIM_FOUR_STATE,$(PSUM_UNIT_DIR)/files.f,psum_pipeline_tb) $(PSUM_UNIT_ARGS)
+
+# Two-state, as the sign-off command runs benches
+psum-unit-verilator:
+	python3 scripts/run_simulation.py --sources $(PSUM_UNIT_SOURCES) --file-list $(PSUM_UNIT_DIR)/verilator/files.f \
+	  --log $(PSUM_UNIT_DIR)/verilator/psum_unit.log --pass-line '^BENCH PASS' \
+	  -- sh -c 'verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module psum_pipeline_tb \
+	       --Mdir $(PSUM_UNIT_DIR)/verilator/obj -f $(PSUM_UNIT_DIR)/verilator/files.f \
+	       && $(PSUM_UNIT_DIR)/verilator/obj/Vpsum_pipeline_tb $(PSUM_UNIT_ARGS)'
+
+test-psum-unit:
+	python3 -m unittest discover -s tests -p 'test_psum_unit.py'
