@@ -35,6 +35,11 @@ step route-check-test make -s test-route-check
 step own-checks-test make -s test-checks
 step xcheck make -s xcheck
 
+# Partial-sum pipeline unit bench, in both simulators, and its bypass mutants
+step psum-unit make -s psum-unit
+step psum-unit-verilator make -s psum-unit-verilator
+step psum-unit-mutants make -s test-psum-unit
+
 # Function: lock, design, bench, coverage and mutants
 step function make -s function
 
