@@ -7,9 +7,10 @@ Ilminster-CORR design review
 ============================
 
 Both reviews read the plan against the requirements before design work.
-Table 1 lists each failing case they showed, and one case that the testbench
-found while the design was built (T1), with its severity, the fix and the
-test or run that covers it.
+Table 1 lists each failing case they showed, one case that the testbench
+found while the design was built (T1) and one path that the block's tests
+cannot reach (U1), each with its severity, the fix and the test or run that
+covers it.
 
 The testbench runs test=workload, reset_core, reset_reg, blank_gain,
 time_marks, overflow, epoch, load_slot and bypass_code0 all pass on commit
@@ -172,3 +173,14 @@ recorded in the run records.
      - A queue of four pending marks, of which the merge takes the oldest
        first.
      - test=time_marks
+   * - U1
+     - The intake never gives two successive items one word, so the
+       partial-sum bypass never fires in the block, and a broken bypass
+       select passes every run of the testbench. It would show only after a
+       change that lets a read overtake the write to its own word.
+     - low
+     - The bypass is kept (Ilminster-CORR specification, section 2.4). The
+       pipeline's unit testbench forces paired taps, so that two adds of each
+       dump take the bypass, and checks every write against the model.
+     - psum_pipeline_tb, which fails with the match held at 0 and with the
+       selects swapped (``make test-psum-unit``)

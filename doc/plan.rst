@@ -250,7 +250,10 @@ for a read that overtakes the previous write, so that the result is always as
 if the items had been processed one after the other. The testbench's
 bypass_code0 run checks back-to-back dumps of one channel (the epoch dump and
 then the pass dump) against the model, which is the case where the bypass
-would matter. The bypass path itself is not exercised.
+would matter. The bypass path itself is not exercised by the block's
+testbench. The unit testbench of the pipeline (``psum_pipeline_tb``) exercises
+it by forcing the tap number so that taps 0 and 1, and taps 2 and 3, of each
+dump share a word, and checks every write against the model's arithmetic.
 
 2.5 Records and result stream
 -----------------------------
