@@ -259,6 +259,7 @@ signoff-base: layout check-route xcheck
 	$(MAKE) -s skew SKEW_STAGE=8_final
 	$(MAKE) -s utilization
 	$(MAKE) -s eco-density
+	$(MAKE) -s psum-unit
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
 
 # Room kept for the ECOs on the routed database: placement density within
