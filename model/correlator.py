@@ -16,7 +16,12 @@ BLOCK_SAMPLES = 1024
 TAPS = 5
 PROMPT = 2
 OPERAND_LIMIT = (1 << 23) - 1
+SUM_MAX = (1 << 31) - 1
+SUM_MIN = -(1 << 31)
 DEFAULT_ENGINES = 14
+
+# Revisions in delivery order, each with the changes of those before it
+REVISIONS = ("base", "eco1", "eco2")
 
 ADDR_CONTROL = 0x0001
 ADDR_GAIN_CTRL = 0x0007
@@ -30,6 +35,12 @@ END_OF_RECORDS = 0xFFFFFFFFFFFFFFFF
 
 class ModelError(Exception):
     pass
+
+
+def revision_index(revision):
+    if revision not in REVISIONS:
+        raise ModelError(f"unknown revision {revision}, one of {', '.join(REVISIONS)}")
+    return REVISIONS.index(revision)
 
 
 def signed(value, bits):
@@ -328,6 +339,14 @@ def rotation_entry(index):
 ROTATION = tuple(rotation_entry(index) for index in range(1024))
 
 
+def add_partial(old, addend, saturate):
+    """Partial sum plus a rotated tap: wraps in base, clamps to the 32-bit range from ECO 1."""
+    total = old + addend
+    if saturate:
+        return max(SUM_MIN, min(SUM_MAX, total))
+    return signed(total, 32)
+
+
 def operand(value, shift):
     shifted = signed(value, 32) >> shift
     return max(-OPERAND_LIMIT, min(OPERAND_LIMIT, shifted))
@@ -352,9 +371,14 @@ class PartialSum:
     previous_valid: int = 0
     sums: list = field(default_factory=lambda: [(0, 0)] * TAPS)
     previous: tuple = (0, 0)
+    revision: str = "base"
+    overflows: set = field(default_factory=set)
+
+    def __post_init__(self):
+        self.saturate = revision_index(self.revision) >= revision_index("eco1")
 
     def clear(self):
-        self.__init__()
+        self.__init__(revision=self.revision)
 
     def take(self, dump, channel):
         """Adds one dump; returns the records of the integration it ends, if any."""
@@ -366,7 +390,10 @@ class PartialSum:
                 self.sums[tap] = (rotated_i, rotated_q)
             else:
                 sum_i, sum_q = self.sums[tap]
-                self.sums[tap] = (signed(sum_i + rotated_i, 32), signed(sum_q + rotated_q, 32))
+                self.sums[tap] = (add_partial(sum_i, rotated_i, self.saturate),
+                                  add_partial(sum_q, rotated_q, self.saturate))
+                self._note_overflow(tap, "I", sum_i + rotated_i)
+                self._note_overflow(tap, "Q", sum_q + rotated_q)
 
         if dump.epoch:
             ends = True
@@ -385,6 +412,13 @@ class PartialSum:
         if not dump.epoch:
             self.theta = (self.theta + (dump.end_phase >> 16)) & MASK16
         return records
+
+    def _note_overflow(self, tap, part, total):
+        """Notes a sum beyond the 32-bit range as (tap, part, sign), whether it wraps or clamps."""
+        if total > SUM_MAX:
+            self.overflows.add((tap, part, 1))
+        elif total < SUM_MIN:
+            self.overflows.add((tap, part, -1))
 
     def _emit(self, channel, shift):
         operands = [(operand(i, shift), operand(q, shift)) for i, q in self.sums]
@@ -409,9 +443,11 @@ class PartialSum:
 # ----------------------------------------------------------------------------
 
 class Correlator:
-    def __init__(self, engines=DEFAULT_ENGINES):
+    def __init__(self, engines=DEFAULT_ENGINES, revision="base"):
         if engines % 2 or not 6 <= engines <= 14:
             raise ModelError("ENGINES must be even, 6 to 14")
+        revision_index(revision)
+        self.revision = revision
         self.group_engines = engines // 2
         self.group_channels = 4 * self.group_engines
         self.stores = [[None] * 256, [None] * 256]
@@ -420,7 +456,8 @@ class Correlator:
         self.load_refused = [0, 0]
         self.run = 0
         self.capture = Capture()
-        self.partial = [[PartialSum() for _ in range(self.group_channels)] for _ in range(2)]
+        self.partial = [[PartialSum(revision=revision) for _ in range(self.group_channels)]
+                        for _ in range(2)]
         self.records = {channel: [] for channel in range(2 * self.group_channels)}
         self.gains = []
         self.histograms = []
@@ -512,13 +549,14 @@ class Correlator:
         return ordered
 
 
-def run_case(setup, samples, loads=None, engines=DEFAULT_ENGINES, gain_writes=None):
+def run_case(setup, samples, loads=None, engines=DEFAULT_ENGINES, gain_writes=None,
+             revision="base"):
     """Runs register writes, then every complete block of samples (words as in samples.hex).
 
     loads maps a block index to register writes that take effect before that block is processed.
     gain_writes maps a block index to GAIN_CTRL writes made before the block's first sample.
     """
-    model = Correlator(engines)
+    model = Correlator(engines, revision)
     for address, data in setup:
         model.write(address, data)
     if not model.run:

@@ -13,8 +13,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from correlator import (BLOCK_SAMPLES, MASK32, MASK48, OPERAND_LIMIT, PROMPT, ROTATION, WIPE_OFF,
-                        ChannelParams, ChannelState, Correlator, Dump, ModelError, PartialSum,
+from correlator import (BLOCK_SAMPLES, MASK32, MASK48, OPERAND_LIMIT, PROMPT, ROTATION, SUM_MAX,
+                        SUM_MIN, WIPE_OFF, ChannelParams, ChannelState, Correlator, Dump,
+                        ModelError, PartialSum,
                         advance_state, initial_state, make_record, operand, pack_sample, read_pairs,
                         read_records, read_samples, record_fields, run_case, run_pass, signed,
                         unpack_sample)
@@ -472,6 +473,64 @@ class PartialSumTests(unittest.TestCase):
         self.assertGreater(total, 1 << 31)
         self.assertEqual(partial.sums[0][0], signed(total, 32))
 
+    def test_eco1_sum_saturates_in_both_directions(self):
+        for sign, limit in ((1, SUM_MAX), (-1, SUM_MIN)):
+            with self.subTest(sign=sign):
+                partial = PartialSum(revision="eco1")
+                dump = make_dump([(sign * 24576, 0), (0, sign * 24576)] + [(0, 0)] * 3, length=19)
+                for _ in range(18):
+                    partial.take(dump, 0)
+                self.assertEqual(partial.sums[0], (limit, 0))
+                self.assertEqual(partial.sums[1], (0, limit))
+                self.assertEqual(partial.overflows, {(0, "I", sign), (1, "Q", sign)})
+
+    def test_eco1_saturated_sum_comes_back(self):
+        partial = PartialSum(revision="eco1")
+        up = make_dump([(24576, -24576)] * 5, length=19)
+        down = make_dump([(-1000, 1000)] * 5, length=19)
+        for _ in range(12):
+            partial.take(up, 0)
+        self.assertEqual(partial.sums[0], (SUM_MAX, SUM_MIN))
+        partial.take(down, 0)
+        self.assertEqual(partial.sums[0], (SUM_MAX - 1000 * 2047 * 4, SUM_MIN + 1000 * 2047 * 4))
+
+    def test_eco1_keeps_the_first_write_and_sums_in_range(self):
+        base = PartialSum()
+        eco1 = PartialSum(revision="eco1")
+        dumps = [make_dump([(24576, -24576)] * 5, length=3),
+                 make_dump([(-24576, 24576)] * 5, length=3),
+                 make_dump([(1234, -4321)] * 5, length=3)]
+        for dump in dumps:
+            self.assertEqual(base.take(dump, 5), eco1.take(dump, 5))
+            self.assertEqual(base.sums, eco1.sums)
+        self.assertEqual(eco1.overflows, set())
+
+    def test_eco1_saturated_sum_gives_full_scale_operands(self):
+        base = PartialSum()
+        eco1 = PartialSum(revision="eco1")
+        dump = make_dump([(24576, -24576)] * 5, length=11, shift=8)
+        for _ in range(10):
+            self.assertEqual(eco1.take(dump, 3), [])
+            base.take(dump, 3)
+        fields = [record_fields(record) for record in eco1.take(dump, 3)]
+        self.assertEqual(fields[0]["payload"], 2 * OPERAND_LIMIT ** 2)
+        self.assertEqual(fields[5]["payload"],
+                         (OPERAND_LIMIT & 0xFFFFFF) << 24 | (-OPERAND_LIMIT & 0xFFFFFF))
+        wrapped = [record_fields(record) for record in base.take(dump, 3)]
+        self.assertNotEqual(wrapped[5]["payload"], fields[5]["payload"])
+
+    def test_revision_is_kept_through_a_clear(self):
+        partial = PartialSum(revision="eco1")
+        partial.clear()
+        self.assertEqual(partial.revision, "eco1")
+        self.assertTrue(partial.saturate)
+        self.assertFalse(PartialSum().saturate)
+        self.assertTrue(PartialSum(revision="eco2").saturate)
+        with self.assertRaises(ModelError):
+            PartialSum(revision="eco3")
+        with self.assertRaises(ModelError):
+            Correlator(revision="final")
+
     def test_record_layout(self):
         record = make_record(6, 45, 63, -1)
         self.assertEqual(record >> 48, 6 << 12 | 45 << 6 | 63)
@@ -613,6 +672,10 @@ class CaseFileTests(unittest.TestCase):
                 gains = [int(line, 16) for line in
                          self.case_path(name, "gain.hex").read_text().split()]
                 self.assertEqual(gains, model.gains + [0xFF])
+
+                # No sum leaves the 32-bit range, so every revision gives these records.
+                overflows = [partial.overflows for group in model.partial for partial in group]
+                self.assertEqual(set().union(*overflows), set())
 
     def test_setup_order(self):
         for name in CASE_NAMES:
