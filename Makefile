@@ -265,6 +265,68 @@ power-sources: finish
 	python3 scripts/power_sources.py --def $(LAYOUT_DIR)/8_final.def --out signoff/power_sources.toml
 
 # ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# A revision's tree holds the base sources with its own ECO patches and those
+# of the revisions before it, and its RTL synthesizes into a build folder of
+# its own (revision-synth runs make synth BUILD=$(REV_BUILD) RTL_FILES="the
+# tree's rtl/*.sv").
+REV       ?= eco1
+REV_DIR   := $(BUILD)/rev/$(REV)
+REV_BUILD ?= $(BUILD)/$(REV)
+REV_SIM   := $(BUILD)/rev/sim/$(REV)
+
+# The parent tree has only the revision's test patches, on the RTL before it.
+PARENT_DIR := $(REV_DIR)-parent-rtl
+
+REV_SOURCES = design.json $(shell find rtl tb model tests/cases eco -type f ! -path '*/__pycache__/*' | sort)
+REV_BENCH   = tb/models/*.sv tb/register_host.sv tb/ilminster_corr_tb.sv
+
+# Each revision's own run, and the failure that it must show on the parent
+ECO_RUN_eco1     := +test=saturate +seed=10
+ECO_SYMPTOM_eco1 := ^BENCH FAIL .*first at: channel [0-9]+ record [0-9]+: got
+
+# RTL under the revision's own run in eco-test-on-base
+ECO_TEST_RTL ?= $(PARENT_DIR)/rtl
+
+.PHONY: revision revision-parent revision-synth eco-bench eco-test-on-base
+
+revision:
+	@$(STAMP) $(REV_DIR)/revision.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
+	  -- python3 scripts/make_revision.py --rev $(REV) --out $(REV_DIR)
+
+revision-parent:
+	@$(STAMP) $(PARENT_DIR)/revision-parent.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
+	  -- python3 scripts/make_revision.py --rev $(REV) --parent-rtl --out $(PARENT_DIR)
+
+revision-synth: revision
+	$(MAKE) synth BUILD=$(REV_BUILD) RTL_FILES="$$(ls $(REV_DIR)/rtl/*.sv | tr '\n' ' ')"
+
+# Every run of the tree's bench, with the plusargs of its design.json
+eco-bench: revision
+	@mkdir -p $(REV_SIM)
+	@python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
+	  $(REV_DIR)/design.json > $(REV_SIM)/runs.txt
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/.*+test=\([a-z0-9_]*\).*/\1/'); \
+	  echo "=== $$name"; \
+	  python3 scripts/run_simulation.py --sources $(REV_DIR)/rtl/*.sv $(addprefix $(REV_DIR)/,$(REV_BENCH)) \
+	    --file-list $(REV_SIM)/files.f --log $(REV_SIM)/$$name.log --pass-line '^BENCH PASS' \
+	    -- $(call SIM_FOUR_STATE,$(REV_SIM)/files.f,ilminster_corr_tb) $$run < /dev/null || status=1; \
+	done < $(REV_SIM)/runs.txt; \
+	exit $$status
+
+# The revision's own run passes only where it fails on its records.
+eco-test-on-base: revision-parent
+	@test -n "$(ECO_RUN_$(REV))" || { echo "eco-test-on-base: no run is listed for $(REV)"; exit 1; }
+	@mkdir -p $(REV_SIM)
+	python3 scripts/run_simulation.py --sources $(ECO_TEST_RTL)/*.sv $(addprefix $(PARENT_DIR)/,$(REV_BENCH)) \
+	  --file-list $(REV_SIM)/parent.f --log $(REV_SIM)/on-parent.log \
+	  --pass-line '$(ECO_SYMPTOM_$(REV))' --fail-line '^BENCH PASS|watchdog' \
+	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/parent.f,ilminster_corr_tb) $(ECO_RUN_$(REV)) +cases=$(PARENT_DIR)/tests/cases/
+
+# ----------------------------------------------------------------------------
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
