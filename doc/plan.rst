@@ -222,7 +222,8 @@ the epoch dump before the pass dump. Each dump is processed in three steps:
    C = floor(2047·cos(2πk/1024) + 0.5) and S = floor(2047·sin(2πk/1024) +
    0.5), the rotated values are rI = 4·(I·C + Q·S) and rQ = 4·(Q·C - I·S) in
    32 bits, which cannot overflow. When nb is 0 the partial sum is written as
-   (rI, rQ), otherwise (rI, rQ) is added to it with 32-bit wrap-around.
+   (rI, rQ), otherwise (rI, rQ) is added to it. The base revision wraps the
+   sum around in 32 bits, and the eco1 revision clamps it (section 2.6).
 2. An epoch dump always ends the integration. A pass dump ends it in block
    mode when nb + 1 equals L, and never in epoch mode. At the end the pipeline
    emits eight records from the five final sums and the previous prompt,
@@ -263,6 +264,42 @@ and B. The result buffer holds 256 records, two words each, and drops a record
 that arrives when it is full. Records leave on the result stream in buffer
 order. Record formats and the dropping rules are given in the interface
 specification, section 4.
+
+2.6 Saturating partial sums
+---------------------------
+
+The eco1 revision, and eco2 on top of it, change only the add of step 1 in
+section 2.4. Each of I and Q is formed as the old sum plus rI (or rQ) without
+overflow and is then clamped to -2^31 to 2^31 - 1, the range of the 32-bit
+bank word, where the base revision wraps it around. Full scale is the word's
+two's-complement range rather than a symmetric one, because an overflow then
+shows in the sign bits of the two inputs and of the sum, which keeps the clamp
+to one gate a bit inside the one-cycle loop.
+
+A clamped sum carries no flag. The next dump of the integration is added to
+the clamped value and the result is clamped again, so a sum at full scale
+moves back as soon as an addend of the other sign arrives. The first dump of
+an integration is written unchanged, because one rotated dump stays below
+2^29 in magnitude. The bypass and the prompt item pass the clamped value on
+like any other.
+
+The record operands are formed from the clamped sums as in the base revision
+(Ilminster-CORR interface specification, section 4). A sum at full scale gives
+the operand ±(2^23 - 1) at a product shift s of 8 or less, and
+(2^31 - 1) >>> s or -2^31 >>> s at a larger shift, where the clamp's asymmetry
+shows as one LSB. The powers and the dot and cross products follow from these
+operands, and no record marks a clamped sum.
+
+The testbench's saturate run takes the sums of both groups past full scale on
+I and Q in both directions. With the carrier and the code held still, each
+sample adds its wiped value w to a tap, and each pass adds
+4 x 2047 x 1,024 x w = 8,384,512 x w to the partial sum, so a sum reaches 2^31
+after 256.1 units of w. Eleven blocks of the sample (-8, -8), with
+w = (-24, -8), take I past full scale (264 units), and eight more blocks of
+(7, -8), with w = (6, -23), take Q past it within a 19-block integration
+(272 units) and bring I back to -208.1 units. Channels on a chip of 1 see
+every sum mirrored. The run lasts 19 blocks, about 99,000 cycles, and fails
+on the base revision, whose wrapped sums change the records.
 
 3 Units and size
 ================
@@ -819,10 +856,8 @@ on the SRAMs' 5 mW each and their typical view, so they are estimates.
 Two functional changes follow netlist freeze. The base revision ships without
 them, and both revisions are delivered.
 
-ECO 1 makes the partial-sum add saturate. When nb is not 0, each of I and Q
-becomes the sum clamped to the range -2^31 to 2^31 - 1 instead of wrapping.
-The write of the first dump is unchanged. The change is about 80 gates on the
-one-cycle loop.
+ECO 1 makes the partial-sum add saturate, as section 2.6 defines. The change
+is about 80 gates on the one-cycle loop.
 
 ECO 2 adds a blanking hold-off. CONTROL[11:8] holds a count H from 0 to 15. A
 counter is loaded with H by each sample taken with ``fe_blank`` at 1. A
@@ -888,6 +923,13 @@ signed off again with the same limits. Table 15 lists the sign-off variants.
    * - ``eco2``
      - ECO 2 on eco1
      - yes
+
+The base RTL, testbench and cases stay as they are, so that the flow rebuilds
+the base database. The RTL and test changes of a revision are patches under
+eco/, applied in order to a copy of the sources, and eco2 takes the patches
+of eco1 first. The reference model holds every revision, selected by a
+parameter that defaults to base. Each revision adds a testbench run that must
+fail on the RTL before it.
 
 11 Changes from the first plan
 ==============================
