@@ -13,7 +13,7 @@ index bbfa019..837a52c 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index adc4cbf..6b53599 100755
+index adc4cbf..70bcae2 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,9 +13,10 @@ from pathlib import Path
@@ -38,7 +38,7 @@ index adc4cbf..6b53599 100755
  FAST_CODE = 0xFFFFFFFF
  
  # One LSB of a front-end sample in the integer arithmetic of the signal sum
-@@ -607,6 +609,63 @@ def case_bypass(seed):
+@@ -607,6 +609,61 @@ def case_bypass(seed):
      return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
  
  
@@ -53,15 +53,13 @@ index adc4cbf..6b53599 100755
 +
 +
 +def case_saturate(seed):
-+    # Each pass adds 4 x 2047 x 1024 x w to a sum, where w is the wiped sample, and full scale
-+    # is 2^31. Samples of (-8, -8) give w = (-24, -8), so I passes full scale at the 11th block.
-+    # Samples of (7, -8) then give w = (6, -23), which takes Q past it at the 19th block of a
-+    # 19-block integration and brings I back from it. A chip of 1 mirrors every sum.
++    # With carrier and code held, (-8, -8) takes I past full scale in the 11th block, and
++    # (7, -8) then takes Q past it in the 19th and brings I back. A chip of 1 mirrors the sums.
 +    rising = 11
 +    blocks = SATURATE_BLOCKS
 +    falling = blocks - rising
 +    specs = []
-+    for group, (first, last) in enumerate(((0, 26), (28, 54))):
++    for first, last in ((0, 26), (28, 54)):
 +        for channel, length, chip, prn in ((first, rising, 0, 1), (first + 1, rising, 1, 7),
 +                                           (last, blocks, 0, 17), (last + 1, blocks, 1, 24)):
 +            shift = 9 if length == rising else 8
@@ -102,7 +100,7 @@ index adc4cbf..6b53599 100755
  CASES = {
      "workload": (case_workload, 11),
      "epoch": (case_epoch, 23),
-@@ -614,6 +673,7 @@ CASES = {
+@@ -614,6 +671,7 @@ CASES = {
      "load": (case_load, 41),
      "reset": (case_reset, 11),
      "bypass": (case_bypass, 53),
@@ -110,15 +108,15 @@ index adc4cbf..6b53599 100755
  }
  
  
-@@ -626,15 +686,18 @@ def write_case(name, case, out_dir):
+@@ -626,15 +684,18 @@ def write_case(name, case, out_dir):
      limit = 2 * Correlator().group_channels
      if len(set(channels)) != len(channels) or not all(0 <= channel < limit for channel in channels):
          raise SystemExit(f"{name}: channels {channels} are not distinct channels below {limit}")
 -    if case["blocks"] > MAX_BLOCKS:
 -        raise SystemExit(f"{name}: {case['blocks']} blocks, the testbench holds {MAX_BLOCKS}")
-+    limit = SATURATE_BLOCKS if name == "saturate" else MAX_BLOCKS
-+    if case["blocks"] > limit:
-+        raise SystemExit(f"{name}: {case['blocks']} blocks, over its limit of {limit}")
++    block_limit = SATURATE_BLOCKS if name == "saturate" else MAX_BLOCKS
++    if case["blocks"] > block_limit:
++        raise SystemExit(f"{name}: {case['blocks']} blocks, over its limit of {block_limit}")
  
      folder = out_dir / name
      folder.mkdir(parents=True, exist_ok=True)
@@ -132,7 +130,7 @@ index adc4cbf..6b53599 100755
      if model.blocks != case["blocks"]:
          raise SystemExit(f"{name}: {model.blocks} blocks run, {case['blocks']} planned")
      records = model.expected_records()
-@@ -657,6 +720,7 @@ def write_case(name, case, out_dir):
+@@ -657,6 +718,7 @@ def write_case(name, case, out_dir):
          f"case={name}",
          "generated_by=model/gen_cases.py; every file in this folder is generated, do not edit by hand",
          f"seed={case['seed']}",
