@@ -70,9 +70,14 @@ def patch_list(revision, parent_rtl):
     return kept
 
 
-def copy_sources(out):
+def copy_sources(out, revision):
+    # Only a folder that this script wrote is ever removed.
     if out.exists():
+        if any(out.iterdir()) and not (out / "revision.txt").is_file():
+            raise RevisionError(f"{out} holds files but no revision.txt, so it is left alone")
         shutil.rmtree(out)
+    out.mkdir(parents=True)
+    (out / "revision.txt").write_text(f"revision={revision}\nstate=incomplete\n")
     for name in COPIED:
         source = ROOT / name
         target = out / name
@@ -144,14 +149,14 @@ def main():
 
     out = Path(os.path.abspath(args.out))
     prefix = os.path.relpath(out, ROOT)
-    if prefix.startswith("..") or prefix == "." or prefix.split("/")[0] in ("rtl", "tb", "model", "tests", "eco"):
-        print(f"make_revision: FAIL, {args.out} must be a new folder under the repository, such as build/rev/eco1",
+    if prefix.startswith("..") or prefix == ".":
+        print(f"make_revision: FAIL, {args.out} must be a folder under the repository, such as build/rev/eco1",
               file=sys.stderr)
         return 1
 
     try:
         patches = patch_list(args.rev, args.parent_rtl)
-        copy_sources(out)
+        copy_sources(out, args.rev)
         for step, patch in patches:
             apply_patch(out, patch)
             print(f"make_revision: {step} {patch.name} applied")
