@@ -268,13 +268,13 @@ specification, section 4.
 2.6 Saturating partial sums
 ---------------------------
 
-The eco1 revision, and eco2 on top of it, change only the add of step 1 in
-section 2.4. Each of I and Q is formed as the old sum plus rI (or rQ) without
-overflow and is then clamped to -2^31 to 2^31 - 1, the range of the 32-bit
-bank word, where the base revision wraps it around. Full scale is the word's
-two's-complement range rather than a symmetric one, because an overflow then
-shows in the sign bits of the two inputs and of the sum, which keeps the clamp
-to one gate a bit inside the one-cycle loop.
+In the eco1 revision, and in eco2, which is built on it, the add of step 1 in
+section 2.4 saturates. Each of I and Q is formed as the old sum plus rI (or
+rQ) without overflow and is then clamped to -2^31 to 2^31 - 1, the range of
+the 32-bit bank word, where the base revision wraps it around. Full scale is
+the word's two's-complement range rather than a symmetric one, because an
+overflow then shows in the sign bits of the two inputs and of the sum, which
+keeps the clamp to one gate a bit inside the one-cycle loop.
 
 A clamped sum carries no flag. The next dump of the integration is added to
 the clamped value and the result is clamped again, so a sum at full scale
@@ -298,8 +298,8 @@ after 256.1 units of w. Eleven blocks of the sample (-8, -8), with
 w = (-24, -8), take I past full scale (264 units), and eight more blocks of
 (7, -8), with w = (6, -23), take Q past it within a 19-block integration
 (272 units) and bring I back to -208.1 units. Channels on a chip of 1 see
-every sum mirrored. The run lasts 19 blocks, about 99,000 cycles, and fails
-on the base revision, whose wrapped sums change the records.
+every sum mirrored. The run feeds 19 blocks, about 99,000 cycles of samples,
+and fails on the base revision, whose wrapped sums change the records.
 
 3 Units and size
 ================
