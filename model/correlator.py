@@ -16,7 +16,12 @@ BLOCK_SAMPLES = 1024
 TAPS = 5
 PROMPT = 2
 OPERAND_LIMIT = (1 << 23) - 1
+SUM_MAX = (1 << 31) - 1
+SUM_MIN = -(1 << 31)
 DEFAULT_ENGINES = 14
+
+# Revisions in delivery order, each with the changes of those before it
+REVISIONS = ("base", "eco1", "eco2")
 
 ADDR_CONTROL = 0x0001
 ADDR_STATUS = 0x0002
@@ -28,12 +33,17 @@ ADDR_CONTEXT = (0x1000, 0x1100)
 END_OF_PAIRS = 0xFFFFFFFFFFFF
 END_OF_RECORDS = 0xFFFFFFFFFFFFFFFF
 
-REVISIONS = ("base", "eco1", "eco2")
 STATUS_BLANK = 1 << 8
 
 
 class ModelError(Exception):
     pass
+
+
+def revision_index(revision):
+    if revision not in REVISIONS:
+        raise ModelError(f"unknown revision {revision}, one of {', '.join(REVISIONS)}")
+    return REVISIONS.index(revision)
 
 
 def signed(value, bits):
@@ -349,6 +359,14 @@ def rotation_entry(index):
 ROTATION = tuple(rotation_entry(index) for index in range(1024))
 
 
+def add_partial(old, addend, saturate):
+    """Partial sum plus a rotated tap: wraps in base, clamps to the 32-bit range from ECO 1."""
+    total = old + addend
+    if saturate:
+        return max(SUM_MIN, min(SUM_MAX, total))
+    return signed(total, 32)
+
+
 def operand(value, shift):
     shifted = signed(value, 32) >> shift
     return max(-OPERAND_LIMIT, min(OPERAND_LIMIT, shifted))
@@ -373,9 +391,14 @@ class PartialSum:
     previous_valid: int = 0
     sums: list = field(default_factory=lambda: [(0, 0)] * TAPS)
     previous: tuple = (0, 0)
+    revision: str = "base"
+    overflows: set = field(default_factory=set)
+
+    def __post_init__(self):
+        self.saturate = revision_index(self.revision) >= revision_index("eco1")
 
     def clear(self):
-        self.__init__()
+        self.__init__(revision=self.revision)
 
     def take(self, dump, channel):
         """Adds one dump; returns the records of the integration it ends, if any."""
@@ -387,7 +410,10 @@ class PartialSum:
                 self.sums[tap] = (rotated_i, rotated_q)
             else:
                 sum_i, sum_q = self.sums[tap]
-                self.sums[tap] = (signed(sum_i + rotated_i, 32), signed(sum_q + rotated_q, 32))
+                self.sums[tap] = (add_partial(sum_i, rotated_i, self.saturate),
+                                  add_partial(sum_q, rotated_q, self.saturate))
+                self._note_overflow(tap, "I", sum_i + rotated_i)
+                self._note_overflow(tap, "Q", sum_q + rotated_q)
 
         if dump.epoch:
             ends = True
@@ -406,6 +432,13 @@ class PartialSum:
         if not dump.epoch:
             self.theta = (self.theta + (dump.end_phase >> 16)) & MASK16
         return records
+
+    def _note_overflow(self, tap, part, total):
+        """Notes a sum beyond the 32-bit range as (tap, part, sign), whether it wraps or clamps."""
+        if total > SUM_MAX:
+            self.overflows.add((tap, part, 1))
+        elif total < SUM_MIN:
+            self.overflows.add((tap, part, -1))
 
     def _emit(self, channel, shift):
         operands = [(operand(i, shift), operand(q, shift)) for i, q in self.sums]
@@ -433,8 +466,7 @@ class Correlator:
     def __init__(self, engines=DEFAULT_ENGINES, revision="base"):
         if engines % 2 or not 6 <= engines <= 14:
             raise ModelError("ENGINES must be even, 6 to 14")
-        if revision not in REVISIONS:
-            raise ModelError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+        revision_index(revision)
         self.revision = revision
         self.group_engines = engines // 2
         self.group_channels = 4 * self.group_engines
@@ -444,7 +476,8 @@ class Correlator:
         self.load_refused = [0, 0]
         self.run = 0
         self.capture = Capture()
-        self.partial = [[PartialSum() for _ in range(self.group_channels)] for _ in range(2)]
+        self.partial = [[PartialSum(revision=revision) for _ in range(self.group_channels)]
+                        for _ in range(2)]
         self.records = {channel: [] for channel in range(2 * self.group_channels)}
         self.gains = []
         self.histograms = []
