@@ -304,6 +304,8 @@ REV_BENCH   = tb/models/*.sv tb/register_host.sv tb/ilminster_corr_tb.sv
 # Each revision's own run, and the failure that it must show on the parent
 ECO_RUN_eco1     := +test=saturate +seed=10
 ECO_SYMPTOM_eco1 := ^BENCH FAIL .*first at: channel [0-9]+ record [0-9]+: got
+ECO_RUN_eco2     := +test=holdoff +seed=10
+ECO_SYMPTOM_eco2 := ^BENCH FAIL .*first at: CONTROL before block [0-9]+: register 0001 read
 
 # RTL under the revision's own run in eco-test-on-base
 ECO_TEST_RTL ?= $(PARENT_DIR)/rtl

@@ -22,7 +22,7 @@
 +    int total;
 +
 +    foreach (holdoff_blocks[n]) holdoff_blocks[n] = '1;
-+    $readmemh({"tests/cases/", case_name, "/holdoff.hex"}, holdoff_blocks);
++    $readmemh({case_root, case_name, "/holdoff.hex"}, holdoff_blocks);
 +    total = 0;
 +    while (total < MAX_BLOCKS && holdoff_blocks[total] != '1) begin
 +      total++;
