@@ -400,3 +400,55 @@ utilization:
 
 test-checks:
 	python3 -m unittest discover -s tests -p 'test_own_checks.py'
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views for chip integration, written from the routed database of one
+# revision. Another revision's layout folder is given as HANDOFF_LAYOUT, and
+# the base layout is brought up to date first only when it is the source.
+REV            ?= base
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
+HANDOFF_DIR    ?= $(B)/handoff/$(REV)
+HANDOFF_FIRST  := $(if $(filter $(abspath $(LAYOUT_DIR)),$(abspath $(HANDOFF_LAYOUT))),gds)
+
+export TYPICAL_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RCX_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
+HANDOFF_RUN      = LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN)
+
+# Plain timing session that reads the written constraints
+OPENSTA ?= sta
+
+# The committed pin order follows the base layout.
+PIN_ORDER     := doc/pin_order.txt
+PIN_ORDER_DEF ?= $(LAYOUT_DIR)/8_final.def
+
+.PHONY: handoff pin-order check-pin-order test-handoff-checks
+
+handoff: $(HANDOFF_FIRST)
+	@test -f $(HANDOFF_LAYOUT)/8_final.odb || { echo "handoff: no routed database in $(HANDOFF_LAYOUT)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/srams
+	$(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/views.log flow/handoff_views.tcl
+	SCAN_EN_LEVEL=1 $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/sdc.log flow/handoff_sdc.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) \
+	  $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/corner_$(corner).log flow/handoff_corner.tcl &&) true
+	cp $(HANDOFF_LAYOUT)/8_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(SRAM_LEFS) $(SRAM_LIBS) $(HANDOFF_DIR)/srams/
+	python3 scripts/pin_order.py --def $(HANDOFF_LAYOUT)/8_final.def --out $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef --def $(HANDOFF_LAYOUT)/8_final.def
+	python3 scripts/check_sdc.py --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --liberty $(SLOW_LIB) $(SRAM_LIBS) --work $(HANDOFF_DIR)/logs \
+	  -- $(OPENSTA) -no_init -no_splash -threads $(THREADS) -exit
+
+pin-order: finish
+	python3 scripts/pin_order.py --def $(PIN_ORDER_DEF) --out $(PIN_ORDER)
+
+check-pin-order:
+	python3 scripts/pin_order.py --check --def $(PIN_ORDER_DEF) --out $(PIN_ORDER)
+
+test-handoff-checks:
+	python3 -m unittest discover -s tests -p 'test_check_abstract.py'
