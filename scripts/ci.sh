@@ -47,6 +47,7 @@ step equiv-fault-test make -s test-equiv
 step scan-shift make -s scan-shift SCAN_NETLIST=build/ilminster_corr/layout/8_final.v
 step skew make -s skew SKEW_STAGE=8_final
 step utilization make -s utilization
+step handoff-checks make -s test-handoff-checks check-pin-order
 
 echo
 if [ "$failed" -gt 0 ]; then
