@@ -1,0 +1,398 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : hard block views and rules for the chip
+.. ----------------------------------------------------------------------------
+
+=================================
+Ilminster-CORR integration guide
+=================================
+
+1 Block
+=======
+
+Ilminster-CORR is delivered to the chip as one hard block, ``ilminster_corr``,
+in sky130hd. It runs on ``clk_core`` at 104 MHz (9.62 ns) and on an
+asynchronous register clock ``clk_reg`` at 50 MHz, takes one supply pair
+(VPWR, VGND) at 1.8 V, and holds eleven SRAM macros inside its outline. The
+function, ports and registers are given in the Ilminster-CORR specification
+and the Ilminster-CORR interface specification. This guide gives what the
+chip needs to place, connect and time the block.
+
+``make handoff`` writes the views of one revision from its routed database
+into ``build/ilminster_corr/handoff/REV``, where ``REV`` is ``base`` unless
+it is given. Another revision's layout folder is given as
+``HANDOFF_LAYOUT``. Table 1 lists the files.
+
+.. list-table:: Table 1. Hand-off views
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``ilminster_corr.gds``
+     - merged layout with the standard cells and SRAMs
+   * - ``ilminster_corr.lef``
+     - abstract with size, pins and blockages (section 4)
+   * - ``ilminster_corr.v``
+     - gate-level netlist without supplies, fill, decap and tap cells
+   * - ``ilminster_corr_pg.v``
+     - gate-level netlist with supply connections and every cell, for LVS
+   * - ``ilminster_corr_CORNER.lib``
+     - timing model in func mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95
+   * - ``ilminster_corr_CORNER.spef``
+     - extracted parasitics at the same corners
+   * - ``ilminster_corr_func.sdc``, ``ilminster_corr_shift.sdc``
+     - constraints of each mode (section 7)
+   * - ``ilminster_corr_pins.txt``
+     - pin order (section 3)
+   * - ``srams/``
+     - LEF and typical Liberty of both SRAMs as the layout used them
+       (section 9)
+
+Each corner's parasitics and timing model are written in a session that has
+read only that corner's cells. With several corners loaded, the fast model
+would carry the slow corner's delays. The extraction takes the kit's
+maximum rules at ss, nominal rules at tt and minimum rules at ff. The models
+are written from the func constraints less their ``set_driving_cell`` lines, so
+that the chip's own drivers are not counted twice, and they contain the
+clock tree delays of both clocks. The models leave out the path exceptions
+given with ``-to`` or ``-through`` (the bounds between clk_core and
+clk_reg), which can make them tighter than the block's own timing.
+
+The target fails unless the abstract matches the routed DEF in size, pin
+names, directions and shapes, with each signal pin on its edge, and unless
+both written constraint files read alone in a plain OpenSTA session without
+a warning.
+
+2 Outline
+=========
+
+The outline was frozen with the RTL and is the same in every revision.
+Table 2 gives its figures. The core sits 5.52 um inside the die on the west
+and east edges and 5.44 um inside on the south and north edges.
+
+.. list-table:: Table 2. Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Width x height
+     - Area
+   * - Die, LEF SIZE
+     - 2,689.16 x 1,689.12 um
+     - 4.542 mm2
+   * - Core
+     - 2,678.12 x 1,678.24 um
+     - 4.495 mm2
+
+The die's lower left corner is the block's origin. The SRAMs lie in a row
+along the north core edge, a row along the south core edge, and one macro at
+the east end of the middle band (Ilminster-CORR specification, section 7).
+
+3 Pins
+======
+
+The block has 189 signal pins and the two supply pins. Signal pins sit on the
+die edge, on met3 (0.8 x 0.3 um) on the west and east edges and on met2
+(0.14 x 0.49 um) on the south edge. The north edge has no pin. The pin order
+is committed as ``doc/pin_order.txt``, generated from the routed DEF, with
+each pin's edge, order along the edge, layer and centre. Pins are counted
+from west to east on the south edge and from south to north on the west and
+east edges. ``make check-pin-order`` fails when a rebuilt layout moves a pin.
+Table 3 summarizes the order.
+
+.. list-table:: Table 3. Pins by edge
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Edge
+     - Order
+     - Pins
+     - Span along the edge
+   * - South
+     - 1 to 8
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - x 497.95 to 532.91 um
+   * - South
+     - 9 to 12
+     - ``tm_strobe``, ``rst_core_n``, ``test_mode``, ``scan_en``
+     - x 1,040.29 to 1,070.65 um
+   * - South
+     - 13
+     - ``clk_core``
+     - x 1,595.51 um
+   * - South
+     - 14 to 21
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - x 2,118.07 to 2,153.03 um
+   * - West
+     - 1 to 17
+     - ``fe_i``, ``fe_q``, ``fe_valid``, ``fe_blank``, ``fe_gain``,
+       ``fe_gain_strobe``
+     - y 721.82 to 967.98 um
+   * - East
+     - 1 to 66
+     - ``res_data[0]`` to ``res_data[63]``, ``res_ready``, ``res_valid``
+     - y 439.62 to 636.14 um
+   * - East
+     - 67 to 151
+     - ``clk_reg``, ``rst_reg_n``, ``reg_ack``, ``reg_addr``,
+       ``reg_rdata``, ``reg_req``, ``reg_wdata``, ``reg_we``
+     - y 1,074.74 to 1,250.18 um
+
+In func mode the chip must tie ``test_mode``, ``scan_en`` and ``scan_in`` to 0, as
+the func constraints assume.
+
+4 Abstract and metal use
+========================
+
+Inside the block, signals route on met1 to met4, and met4 and met5 carry the
+power grid. The abstract therefore blocks li1 and met1 to met4 over the
+whole die. met5 holds only the grid's horizontal straps, which the abstract
+gives as the VPWR and VGND pins, and the rest of met5 over the block is free
+for the chip. Table 4 gives the straps.
+
+.. list-table:: Table 4. met5 straps
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Width
+     - 1.60 um
+   * - Pitch of each net
+     - 27.20 um
+   * - Distance between a VPWR and a VGND strap, centre to centre
+     - 13.60 um
+   * - Free gap between neighbouring straps
+     - 12.00 um
+   * - Extent in x
+     - 5.52 to 2,683.64 um
+   * - Count
+     - 61 VPWR, 62 VGND
+
+Note that chip wires on met5 between the straps run over the block's met4
+signals and grid, and their coupling is not in the block's parasitics.
+
+5 Supplies and power
+====================
+
+VPWR and VGND supply the standard cells and, through their vccd1 and vssd1
+pins, the SRAMs. The grid has met1 rails along the cell rows, met4 stripes
+1.60 um wide at a pitch of 27.14 um for each net, and the met5 straps of Table 4, which
+pass over the SRAMs and join their met4 supply stripes. The block is fed at
+both ends of every met5 strap, on the west and east edges, and the chip must
+connect each strap end to its own supply on met5. The feed points, 0.8 um
+inside each strap end, are listed in ``signoff/power_sources.toml``, which is
+generated from the routed DEF and gives the sources of the block's IR-drop
+analysis. The grid itself is built by ``flow/pdn.tcl``.
+
+Static IR drop inside the block is limited to 3% (54 mV) on each rail,
+counted from these feed points. The drop of the chip's grid up to the strap
+ends comes on top and belongs to the chip's own budget. Table 5 gives the
+measured figures of the sign-off run SO3 (run 006, commit ab21cff) on the
+workload at the typical corner.
+
+.. list-table:: Table 5. Power and IR drop
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Power, workload, typical corner
+     - 225 mW
+     -
+   * - Current per rail at 1.8 V
+     - 125 mA
+     -
+   * - Worst static drop, VPWR and VGND
+     - 9.4 mV (0.52%)
+     - 54 mV (3%)
+
+Both figures count each SRAM at 5 mW from its typical view, so they are
+estimates.
+
+6 Clocks
+========
+
+``clk_core`` enters on the south edge and ``clk_reg`` on the east edge. Both
+trees are built inside the block and are propagated in the hand-off
+constraints. Table 6 gives the insertion delay from the clock pin to the
+19,443 register and 11 SRAM clock pins of clk_core and the 142 registers of
+clk_reg, measured by the skew check on the routed base layout of commit
+9cfa5df (``make skew SKEW_STAGE=8_final`` for ss and ff). The tt row comes
+from the same check run at tt_025C_1v80 with the hand-off tt parasitics,
+for which the project sets no limit. Means are over the registers, skew is
+the latest less the earliest arrival.
+
+.. list-table:: Table 6. Insertion delay and skew
+   :header-rows: 1
+   :widths: 16 18 16 16 16 18
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - clk_core
+     - ss_100C_1v60
+     - 4.060 ns
+     - 4.146 ns
+     - 4.322 ns
+     - 0.262 ns
+   * - clk_core
+     - tt_025C_1v80
+     - 2.188 ns
+     - 2.249 ns
+     - 2.346 ns
+     - 0.159 ns
+   * - clk_core
+     - ff_n40C_1v95
+     - 1.430 ns
+     - 1.488 ns
+     - 1.540 ns
+     - 0.110 ns
+   * - clk_reg
+     - ss_100C_1v60
+     - 1.141 ns
+     - 1.171 ns
+     - 1.190 ns
+     - 0.049 ns
+   * - clk_reg
+     - tt_025C_1v80
+     - 0.660 ns
+     - 0.683 ns
+     - 0.694 ns
+     - 0.033 ns
+   * - clk_reg
+     - ff_n40C_1v95
+     - 0.453 ns
+     - 0.471 ns
+     - 0.479 ns
+     - 0.026 ns
+
+The 84 clock gates of clk_core sit one level up the tree and arrive earlier
+(3.110 ns on average at ss). The chip must balance its own registers that
+exchange data with the block against the mean arrival of Table 6 at each
+corner. In shift mode both clocks come from the tester at 40 ns.
+
+7 Port budgets
+==============
+
+Every external delay counts from the mean arrival of its clock at the
+block's registers, not from the clock pin. A budget is therefore the time
+that the chip may take outside the block when its own registers are clocked
+at that mean arrival. The constraints of each mode (``constraints/func.sdc``
+and ``constraints/shift.sdc``, with the shared ``constraints/common.sdc``)
+set this through the sign-off command's helper. The written hand-off files
+need no helper, because each delay names as ``-reference_pin`` the register
+clock pin nearest the mean, chosen on the extracted ss layout. Table 7 gives
+the budgets in func mode.
+
+.. list-table:: Table 7. Port budgets, func mode
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - Max delay
+     - Min delay
+     - Period
+   * - ``fe_i``, ``fe_q``, ``fe_valid``, ``fe_blank`` in, ``fe_gain``,
+       ``fe_gain_strobe`` out
+     - clk_core
+     - 6.25 ns
+     - 0 ns
+     - 9.62 ns
+   * - ``res_ready`` in, ``res_data``, ``res_valid`` out
+     - clk_core
+     - 4.3 ns
+     - 0 ns
+     - 9.62 ns
+   * - ``tm_strobe`` in
+     - clk_core
+     - 5.0 ns
+     - 0 ns
+     - 9.62 ns
+   * - ``reg_`` inputs and outputs
+     - clk_reg
+     - 8.0 ns
+     - 0 ns
+     - 20 ns
+   * - ``scan_out`` out
+     - clk_core
+     - 4.8 ns
+     - 0 ns
+     - 9.62 ns
+
+The budgets leave at least 0.25 ns inside the block for the spread of the
+registers around the mean and the derate on their clock (Ilminster-CORR
+specification, section 8). Both resets are bounded by a maximum delay of
+9.62 ns from the pin to every recovery check, with no hold check. In shift
+mode ``scan_en`` and ``scan_in`` have 10 ns at their inputs and
+``scan_out`` 10 ns at its outputs, against clk_core at 40 ns, and
+``scan_en`` is held at 1, as in sign-off. The setup uncertainty is 0.29 ns
+and the hold uncertainty 0.05 ns, with a 5% derate on cells and nets (10% on
+the SRAMs). Each input is driven by a ``sky130_fd_sc_hd__buf_2`` and each
+port loaded with 20 fF.
+
+The minimum delays of 0 are tight at the fast corner. Timed in OpenSTA with
+the hand-off ff parasitics and the timing model's constraints, which have no
+drivers on the ports, the smallest hold slack is 0.03 ns at
+``reg_wdata[10]`` and 0.06 ns at ``tm_strobe``. The chip must
+not let an input change before the block's mean clock arrival.
+
+8 Resets and firmware
+=====================
+
+``rst_core_n`` resets the core logic and ``rst_reg_n`` the clk_reg logic,
+and each domain can be reset alone. Both are active low, assert
+asynchronously and are released through a two-flop synchronizer in their
+own domain, so the clock must run for the release. The core logic leaves
+reset at the third rising edge of clk_core after ``rst_core_n`` rises, and
+the clk_reg logic at the third rising edge of clk_reg after ``rst_reg_n``
+rises. ``test_mode`` bypasses the synchronizers, which is why it must be 0
+in func mode. The following rules for firmware follow from the resets and
+from the interface specification, sections 7 to 9:
+
+- After a core reset the SRAM contents are undefined, because the reset can
+  hit a write in progress. Firmware must write all eight context words of
+  each channel that it uses before setting the channel's enable bit and
+  CONTROL.run.
+- ``reg_ack`` is not raised while the core is in reset. An access raised
+  during a core reset completes after the core leaves it, and one in flight
+  may be performed twice. Writes are idempotent, so this is harmless.
+- A clk_reg reset drops the access in flight, performed or not. Firmware
+  repeats that access after the reset.
+- A channel must stay disabled for a whole block before it is enabled
+  again.
+- SAMPLES_HI, SAMPLES_LO and SAMPLES_HI are read in that order, and again
+  while the high word changes. TM_LAST_LO is read before and after
+  TM_LAST_HI, and again while it changes.
+
+9 SRAM views
+============
+
+The kit gives the two SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8`` and
+``sky130_sram_2kbyte_1rw1r_32x512_8``) a typical view only, at 1.8 V and
+25 C. That view is used at every corner, in the timing models too, with a
+derate of 10% in place of 5%, so every path and figure that involves an
+SRAM is an estimate. The ``srams/`` views are the run-time copies that the
+layout read, and differ from the kit's in two ways. The Liberty copies drop
+the 0.04 ns transition limit of the address and mask pins, which no cell
+meets, so those pins fall back to the library default of 0.5 ns, and the
+constraints hold the block to 0.75 ns. The LEF copies give each SRAM input
+an antenna gate area of 0.06 um2, which the kit's views lack. The chip must
+read these copies, not the kit's, when it times or checks the block flat.
+
+10 Differences between base and eco2
+====================================
+
+Both revisions keep the same pins, outline, grid and clock trees. ECO 1 makes
+the partial-sum add saturate, which changes no port or register. ECO 2 makes
+CONTROL[11:8] a read-write blanking hold-off count and STATUS[8] a sticky
+write-1-to-clear blanking bit, both of which read 0 in base (Ilminster-CORR
+specification, section 10). This section will give the eco2 views' figures
+once that revision is signed off.
