@@ -43,6 +43,11 @@ step psum-unit-mutants make -s test-psum-unit
 # Function: lock, design, bench, coverage and mutants
 step function make -s function
 
+# ECO revisions: each one's own run fails on the RTL before it, and the
+# whole testbench passes on its patched sources
+step eco1-function make -s eco-test-on-base eco-bench REV=eco1
+step eco2-function make -s eco-test-on-base eco-bench REV=eco2
+
 # Full-size flow through detailed routing, with its gates and the early run
 step flow make -s flow
 
@@ -52,6 +57,7 @@ step equiv-fault-test make -s test-equiv
 step scan-shift make -s scan-shift SCAN_NETLIST=build/ilminster_corr/layout/8_final.v
 step skew make -s skew SKEW_STAGE=8_final
 step utilization make -s utilization
+step handoff-checks make -s test-handoff-checks check-pin-order
 
 echo
 if [ "$failed" -gt 0 ]; then
