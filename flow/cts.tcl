@@ -47,8 +47,12 @@ foreach macro [$block getInsts] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The skew bound keeps the tree builder from spending skew on timing.
-clock_tree_synthesis -max_skew 0.15
+# With a bound of 0.15 ns the builder kept 0.32 ns back for routing and
+# padded every branch to the depth of the tap accumulators' two gates, which
+# gave 19 levels and 4.4 ns at ss. At 0.40 ns, the bound that the builder
+# itself asks for, the tree has 15 levels and stays under the skew check's
+# 0.48 ns. Wider bounds build the same tree.
+clock_tree_synthesis -max_skew 0.40
 
 set registers [dict create]
 foreach inst [$block getInsts] {
