@@ -490,6 +490,15 @@ sky130_fd_sc_hd__sdlclkp_4 with its test enable on ``scan_en``, so 84 gates
 are used at 14 engines. Each clock has one tree, and the SRAM clock pins are
 balanced with the flops that drive and capture them.
 
+The tree builder makes both trees from their ports with a skew bound of
+0.40 ns. It pads every branch to the depth of the tap accumulators, which sit
+behind two gates, so that depth and not the distance from the south pin sets
+the insertion delay. The routed clk_core tree has 15 levels and 1,920
+buffers and inserts 3.19 ns at ss and 1.16 ns at ff, with a skew of 0.21 ns
+over the flops and SRAM clock pins. A trunk built by hand along the band's
+spine was tried and dropped, because the builder then balances each listed
+net on its own and the gated flops arrive up to 2.5 ns late (run 007).
+
 6 Memories
 ==========
 
@@ -786,20 +795,31 @@ the period) before routing starts.
 9 Power and IR drop
 ===================
 
-Table 13 gives the power estimate at the typical corner.
+Table 13 gives the power estimate at the typical corner on the workload, by
+group.
 
 .. list-table:: Table 13. Power estimate
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Group
      - Power
-   * - Logic and clock
-     - 60 mW
-   * - SRAMs, 11 x 5 mW
-     - 55 mW
+   * - Clock network, 1,942 buffers and 84 gates
+     - 41 mW
+   * - Registers, 19,585
+     - 67 mW
+   * - Combinational logic
+     - 8 mW
+   * - SRAMs, Liberty power and 5 mW each
+     - 101 mW
    * - Total
-     - 115 mW, 64 mA per rail at 1.8 V
+     - 217 mW, 120 mA per rail at 1.8 V
+
+The figures are the sign-off power of the routed layout with the tree of
+run 007. The first estimate of 115 mW gave logic and clock 60 mW, while
+they take 116 mW, and the registers alone take 67 mW, nearly all of it
+internal power. Registers and SRAMs draw three quarters of the total, so
+the clock tree can't bring it near the first estimate.
 
 Static IR drop must stay within 3%, 54 mV, on each of VPWR and VGND. The
 limit is this block's share, counted from the points where the block is fed.
@@ -808,10 +828,10 @@ the SRAMs and join their met4 supply pins. The block is fed at the ends of its
 met5 straps on the west and east edges, and the IR analysis applies its
 sources there with 5 mW per SRAM.
 
-The sign-off run of the routed layout (run 006, commit ab21cff) measured
-225 mW on the workload at the typical corner, about twice the estimate above,
-and a worst static drop of 9.4 mV, or 0.52%, on both rails. Both figures rest
-on the SRAMs' 5 mW each and their typical view, so they are estimates.
+The whole sign-off run of run 006 (commit ab21cff) measured 225 mW with the
+earlier tree and a worst static drop of 9.4 mV, or 0.52%, on both rails.
+Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
+are estimates.
 
 10 Late changes
 ===============
