@@ -47,14 +47,11 @@ foreach macro [$block getInsts] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# With a bound of 0.15 ns the builder kept 0.32 ns back for routing and
-# padded every branch to the depth of the tap accumulators' two gates, which
-# gave 19 levels and 4.4 ns at ss. At 0.40 ns, the bound that the builder
-# itself asks for, the tree has 15 levels and stays under the skew check's
-# 0.48 ns. Wider bounds build the same tree. Its leaves, aimed at the
-# builder's own 163 ps at ss, reached 151 ps at tt on 13 routed clock pins,
-# over sign-off's 150 ps, so they aim at 150 ps at ss.
-clock_tree_synthesis -max_skew 0.40 -max_slew 0.150
+# The skew bound keeps the tree builder from spending skew on timing. At
+# 0.40 ns the builder pads less and inserts 1.1 ns less at ss, but its leaves
+# then broke sign-off's clock slew limit of 150 ps at tt, also when aimed at
+# 150 ps at ss (run 007).
+clock_tree_synthesis -max_skew 0.15
 
 set registers [dict create]
 foreach inst [$block getInsts] {
