@@ -5,10 +5,13 @@
 Run 007: clock tree of clk_core
 ===============================
 
-The routed layout of commit 9cfa5df was compared with one rebuilt from its
-stitched placement with the skew bound of commit 6c231d3, with eight router
-threads. The sign-off command's power group ran on both routed layouts, and
-the skew check on both at the tree stage and after routing.
+The routed layout of commit 9cfa5df (tree A) was compared with two layouts
+rebuilt from its stitched placement, with the skew bound of commit 6c231d3
+(tree B) and with that bound and the leaf slew aim of commit 7d5e703 (tree F),
+each with eight router threads. The sign-off command's power group ran on
+all three routed layouts and its clocks group on B and F, and the skew check
+ran at the tree stage and after routing. Both shorter trees failed sign-off's
+clock slew limit, so commit b954b34 keeps tree A.
 
 Where the insertion delay went
 ------------------------------
@@ -93,6 +96,24 @@ for no more. At the tree stage the skew check gave 4.42 ns of insertion and
 run's activity read into a session of the flow at the tree stage, the clock
 network drew 49.9 mW with A and 41.9 mW with B at the typical corner.
 
+Clock slew at sign-off
+----------------------
+
+Setting B routed clean and met the flow's timing and the skew check, but the
+sign-off command's clocks group failed it at the typical corner:
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 150.85 ps (at most 150),
+        u_partial_sum.u_pipeline_a.u_record_queue.entry[3][36]$_DFFE_PP_/CLK; 13 of 19585 pins over
+
+The builder aims its leaves at 163 ps at ss by default, which leaves almost
+no room at tt. Setting F adds -max_slew 0.150 to B, so that the leaves aim at
+150 ps at ss. It builds 2,560 buffers on clk_core instead of 1,920, most of
+them small leaf buffers, and inserts 3.73 to 3.83 ns in the builder's own
+measure. With the sign-off activity its clock network drew 43.3 mW at the
+tree stage.
+
 Result
 ------
 
@@ -102,41 +123,59 @@ pins. Slack comes from the flow's routed timing, and power from the sign-off
 command's power group on the workload at the typical corner, with the SRAMs
 at 5 mW each on top of their Liberty power.
 
-=======================================  ===============  ===============
-Figure                                   Old, 0.15 ns     New, 0.40 ns
-=======================================  ===============  ===============
-clk_core levels                          19               15
-Clock buffers, both trees                2,143            1,942
-clk_core insertion, ss / ff              4.322 / 1.540    3.194 / 1.164
-clk_core skew, ss / ff                   0.262 / 0.110    0.206 / 0.101
-clk_reg insertion, ss / ff               1.190 / 0.479    1.091 / 0.412
-Hold buffers at the tree stage           235              167
-func ss worst setup / hold               +0.343 / +0.413  +0.397 / +0.451
-func ff worst setup / hold               +2.227 / +0.086  +2.345 / +0.093
-shift ss worst setup / hold              +2.971 / +0.452  +2.374 / +0.451
-shift ff worst setup / hold              +7.273 / +0.086  +7.096 / +0.093
-Partial-sum loop slack, func ss          2.233            1.760
-Power, clock network                     48.5 mW          40.5 mW
-Power, registers                         67.1 mW          67.1 mW
-Power, combinational                     8.4 mW           8.3 mW
-Power, SRAMs                             100.7 mW         100.7 mW
-Power, total                             224.8 mW         216.6 mW
-=======================================  ===============  ===============
+=======================================  ===============  ===============  ===============
+Figure                                   A, old           B                F, new
+=======================================  ===============  ===============  ===============
+clk_core levels                          19               15               15
+Clock buffers, both trees                2,143            1,942            2,587
+clk_core insertion, ss / ff              4.322 / 1.540    3.194 / 1.164    3.670 / 1.320
+clk_core skew, ss / ff                   0.262 / 0.110    0.206 / 0.101    0.282 / 0.119
+clk_reg insertion, ss / ff               1.190 / 0.479    1.091 / 0.412    1.330 / 0.499
+Hold buffers at the tree stage           235              167              165
+func ss worst setup / hold               +0.343 / +0.413  +0.397 / +0.451  +0.461 / +0.352
+func ff worst setup / hold               +2.227 / +0.086  +2.345 / +0.093  +2.313 / +0.096
+shift ss worst setup / hold              +2.971 / +0.452  +2.374 / +0.451  +3.099 / +0.444
+shift ff worst setup / hold              +7.273 / +0.086  +7.096 / +0.093  +7.329 / +0.098
+Partial-sum loop slack, func ss          2.233            1.760            2.108
+Clock slew at tt, sign-off               not run          150.85 ps, fail  182.83 ps, fail
+Power, clock network                     48.5 mW          40.5 mW          42.0 mW
+Power, registers                         67.1 mW          67.1 mW          67.1 mW
+Power, combinational                     8.4 mW           8.3 mW           8.5 mW
+Power, SRAMs                             100.7 mW         100.7 mW         100.7 mW
+Power, total                             224.8 mW         216.6 mW         218.3 mW
+=======================================  ===============  ===============  ===============
 
-The new tree inserts 1.13 ns less at ss and its network draws 16% less. The
-skew check passes with both, and the routed design gate is clean. Traced as
-before, the new tree reaches engine A6's gate at 1.53 ns and its tap gate
+Tree B inserts 1.13 ns less than A at ss and its network draws 16% less,
+and F 0.65 ns and 13% less. Both pass the flow's timing at both corners in
+both modes, the skew check and the routed design gate, but the clocks group
+failed F as well:
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 182.83 ps (at most 150),
+        u_rb.rdata_q[0]$_DFFE_PP_/CLK; 15 of 19585 pins over
+
+The worst pin of F is the read register of the result buffer, whose leaf
+also takes the 32x512 SRAM's clock pin after the tree is built, so the
+builder never sees that load. Tree A stays until the leaves are mended,
+for example by sizing each leaf that takes an SRAM clock pin after the pin
+joins it, and by a slew aim that holds at tt. A is not near what the
+floorplan allows, since B shows 1.1 ns of padding that a tree without it
+saves.
+
+Traced as before, tree B reaches engine A6's gate at 1.53 ns and its tap gate
 right behind it at 1.96 ns, with no cells between them, and the tap flop sees
-2.89 ns instead of 3.93. The padding now sits on the ungated branches only.
-The trunk from the pin to the engine columns still takes 1.0 to 1.3 ns in
-six inverter stages.
+2.89 ns instead of 3.93. The padding sits on the ungated branches only. The
+trunk from the pin to the engine columns still takes 1.0 to 1.3 ns in six
+inverter stages.
 
-The partial-sum loop keeps 1.76 ns against the 1.5 ns kept for ECO 1. Its
-launch and capture clocks moved together, and the 0.47 ns it lost lies in
-the data path, which the timing repair after the tree built differently.
-Shift setup at ss fell by 0.6 ns, with 2.4 ns still to spare.
+The partial-sum loop kept 1.76 ns with B and 2.11 ns with F, against the
+1.5 ns kept for ECO 1. Its launch and capture clocks move together, and the
+difference lies in the data path, which the timing repair after the tree
+builds anew each time.
 
 Not checked here: DRC, LVS, IR drop, equivalence and the scan shift on the
 new layout, and the sign-off command's slack group, which the whole run
-covers. Power and the SRAM paths rest on the SRAMs' typical view and 5 mW
-each.
+covers. Tree A's clock slew at tt was not measured again here. It passed in
+run 006, whose layout came from the same flow and sources. Power and the SRAM paths rest on the SRAMs' typical view
+and 5 mW each.
