@@ -491,13 +491,15 @@ are used at 14 engines. Each clock has one tree, and the SRAM clock pins are
 balanced with the flops that drive and capture them.
 
 The tree builder makes both trees from their ports with a skew bound of
-0.40 ns. It pads every branch to the depth of the tap accumulators, which sit
-behind two gates, so that depth and not the distance from the south pin sets
-the insertion delay. The routed clk_core tree has 15 levels and 1,920
-buffers and inserts 3.19 ns at ss and 1.16 ns at ff, with a skew of 0.21 ns
-over the flops and SRAM clock pins. A trunk built by hand along the band's
-spine was tried and dropped, because the builder then balances each listed
-net on its own and the gated flops arrive up to 2.5 ns late (run 007).
+0.15 ns. It pads every branch to the depth of the tap accumulators, which
+sit behind two gates, so that depth and not the distance from the south pin
+sets the insertion delay. The routed clk_core tree has 19 levels and 2,119
+buffers and inserts 4.32 ns at ss and 1.54 ns at ff, with a skew of 0.26 ns
+over the flops and SRAM clock pins. A bound of 0.40 ns saves 1.1 ns of that
+padding and 16% of the clock power, but its leaves broke sign-off's clock
+slew limit at the typical corner. A trunk built by hand along the band's
+spine was dropped, because the builder then balances each listed net on its
+own and the gated flops arrive up to 2.5 ns late (run 007).
 
 6 Memories
 ==========
@@ -804,8 +806,8 @@ group.
 
    * - Group
      - Power
-   * - Clock network, 1,942 buffers and 84 gates
-     - 41 mW
+   * - Clock network, 2,143 buffers and 84 gates
+     - 48 mW
    * - Registers, 19,585
      - 67 mW
    * - Combinational logic
@@ -813,11 +815,11 @@ group.
    * - SRAMs, Liberty power and 5 mW each
      - 101 mW
    * - Total
-     - 217 mW, 120 mA per rail at 1.8 V
+     - 225 mW, 125 mA per rail at 1.8 V
 
-The figures are the sign-off power of the routed layout with the tree of
-run 007. The first estimate of 115 mW gave logic and clock 60 mW, while
-they take 116 mW, and the registers alone take 67 mW, nearly all of it
+The figures are the sign-off power of the routed layout of run 007's tree A,
+the tree in use. The first estimate of 115 mW gave logic and clock 60 mW,
+while they take 124 mW, and the registers alone take 67 mW, nearly all of it
 internal power. Registers and SRAMs draw three quarters of the total, so
 the clock tree can't bring it near the first estimate.
 
@@ -828,8 +830,8 @@ the SRAMs and join their met4 supply pins. The block is fed at the ends of its
 met5 straps on the west and east edges, and the IR analysis applies its
 sources there with 5 mW per SRAM.
 
-The whole sign-off run of run 006 (commit ab21cff) measured 225 mW with the
-earlier tree and a worst static drop of 9.4 mV, or 0.52%, on both rails.
+The whole sign-off run of run 006 (commit ab21cff) measured the same 225 mW
+and a worst static drop of 9.4 mV, or 0.52%, on both rails.
 Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
 are estimates.
 
