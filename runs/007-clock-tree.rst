@@ -174,8 +174,8 @@ The partial-sum loop kept 1.76 ns with B and 2.11 ns with F, against the
 difference lies in the data path, which the timing repair after the tree
 builds anew each time.
 
-Not checked here: DRC, LVS, IR drop, equivalence and the scan shift on the
-new layout, and the sign-off command's slack group, which the whole run
-covers. Tree A's clock slew at tt was not measured again here. It passed in
-run 006, whose layout came from the same flow and sources. Power and the SRAM paths rest on the SRAMs' typical view
-and 5 mW each.
+Not checked here: DRC, LVS, IR drop, equivalence and the scan shift on the new
+layout, and the sign-off command's slack group, which the whole run covers.
+Tree A's clock slew at tt was not measured again here. It passed in run 006,
+whose layout came from the same flow and sources. Power and the SRAM paths
+rest on the SRAMs' typical view and 5 mW each.
