@@ -109,8 +109,8 @@ sign-off command's clocks group failed it at the typical corner:
 
 The builder aims its leaves at 163 ps at ss by default, which leaves almost
 no room at tt. Setting F adds -max_slew 0.150 to B, so that the leaves aim at
-150 ps at ss. It builds 2,560 buffers on clk_core instead of 1,920, most of
-them small leaf buffers, and inserts 3.73 to 3.83 ns in the builder's own
+150 ps at ss. It builds 2,560 buffers on clk_core instead of 1,920, with
+1,965 leaf buffers against 1,453, and inserts 3.73 to 3.83 ns in the builder's own
 measure. With the sign-off activity its clock network drew 43.3 mW at the
 tree stage.
 
