@@ -48,7 +48,10 @@ foreach macro [$block getInsts] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The skew bound keeps the tree builder from spending skew on timing.
+# The skew bound keeps the tree builder from spending skew on timing. At
+# 0.40 ns the builder pads less and inserts 1.1 ns less at ss, but its leaves
+# then broke sign-off's clock slew limit of 150 ps at tt, also when aimed at
+# 150 ps at ss (run 007).
 clock_tree_synthesis -max_skew 0.15
 
 set registers [dict create]
