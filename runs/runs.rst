@@ -21,4 +21,5 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 004   434a229   14       sign-off       0         0         +0.120 ff   0         0      n/a          SO1: crossings, electrical, clocks, sdc, lvs
 005   7492ad8   14       sign-off       0         0         pass        0         0      n/a          SO2: clocks (tt clock slew 272 ps)
 006   ab21cff   14       sign-off       0         0         +0.094      0         0      1,174,580    SO3: SIGNOFF PASS, setup +0.362
+007   b954b34   14       routed timing  0         0         +0.086 ff   0         0      n/a          clock trees at 0.40 ns fail tt clock slew
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
