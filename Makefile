@@ -247,8 +247,10 @@ ci:
 
 # The whole sign-off reads the layout under build/, as its configuration
 # names it, so these targets run with the default BUILD. Each revision's
-# figures are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
-SIGNOFF_RECORD ?= --record
+# figures are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied,
+# and the delivered revisions are judged against the release bars.
+SIGNOFF_RECORD  ?= --record
+SIGNOFF_RELEASE ?= --release
 
 .PHONY: signoff-base
 
@@ -260,7 +262,7 @@ signoff-base: layout check-route xcheck
 	$(MAKE) -s utilization
 	$(MAKE) -s eco-density
 	$(MAKE) -s psum-unit
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
