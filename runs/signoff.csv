@@ -1,15 +1,15 @@
 name,figure,value
 ilminster_corr-base,bench_block_cycles,4987
-ilminster_corr-base,cell_area_um2,1.17458e+06
+ilminster_corr-base,cell_area_um2,1.16523e+06
 ilminster_corr-base,core_area_um2,4.49453e+06
 ilminster_corr-base,die_area_um2,4.54231e+06
 ilminster_corr-base,excepted_endpoints,23534
 ilminster_corr-base,exceptions,11
-ilminster_corr-base,hold_slack_ns,0.0937
+ilminster_corr-base,hold_slack_ns,0.095874
 ilminster_corr-base,max_delays_ns,9.62
 ilminster_corr-base,period_ns,9.62
-ilminster_corr-base,power_mw,224.758
-ilminster_corr-base,setup_slack_ns,0.36166
+ilminster_corr-base,power_mw,220.503
+ilminster_corr-base,setup_slack_ns,0.382282
 ilminster_corr-base,synth_cells,81706
 ilminster_corr-base,timed_endpoints,102998
-ilminster_corr-base,wire_length_um,5.1272e+06
+ilminster_corr-base,wire_length_um,4.95921e+06
