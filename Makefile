@@ -247,10 +247,10 @@ ci:
 
 # The whole sign-off reads the layout under build/, as its configuration
 # names it, so these targets run with the default BUILD. Each revision's
-# figures are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied,
-# and the delivered revisions are judged against the release bars.
-SIGNOFF_RECORD  ?= --record
-SIGNOFF_RELEASE ?= --release
+# figures are recorded in runs/signoff.csv. The sign-off command compares a
+# release run with that record and will not write it in the same run, so
+# the release runs are made with SIGNOFF_MODE=--release after a recorded one.
+SIGNOFF_MODE ?= --record
 
 .PHONY: signoff-base
 
@@ -262,7 +262,7 @@ signoff-base: layout check-route xcheck
 	$(MAKE) -s utilization
 	$(MAKE) -s eco-density
 	$(MAKE) -s psum-unit
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach

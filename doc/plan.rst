@@ -718,9 +718,9 @@ its data edge faces the strip that holds the record merge, its read register
 and the stream output stage, next to the ``res_`` pins. The register port
 sits by the ``reg_`` pins. The partial-sum pipelines keep out of the
 result-stream strip. Placement fills the core to 59.4% on average at 14
-engines (run 002). The density within 50 um of the partial-sum pipelines,
-which section 10 keeps below 60%, is still to be measured, and their guides
-may need padding.
+engines (run 002). Cells near the partial-sum add loops and the capture
+unit's blanking logic are padded, so that the density within 50 um of them
+stays below the 60% that section 10 keeps for the changes.
 
 7.4 Pins and layers
 -------------------
@@ -917,14 +917,23 @@ Table 14 lists what the base revision provides for these changes.
      - at least 10
      - ECO 2
 
-The partial-sum loop keeps 2.233 ns of slack after routing at ss (run 006's
-layout, commit ab21cff), against the 1.5 ns kept for ECO 1; the layout's
-repair stages hold the loop 1.5 ns inside the period. The placement density
-within 50 um of the partial-sum pipelines and of the capture unit misses the
-60% kept for the ECOs on that layout: 61.3% near pipeline A, 65.8% near
-pipeline B and 67.8% near the capture unit. The placement has no density
-screen over those sites yet, so this provision is open. The spare sinks on
-the capture unit's leaf clock nets are not yet counted.
+Placement keeps the room. The add loop of each partial-sum pipeline (the sum
+registers and their fan-in back to the first register or SRAM output) and the
+capture unit's blanking logic (the blank flag register and its fan-out up to
+the next registers) are found by query after the first placement, and every
+movable cell within 50 um of them is padded by one free site on each side,
+two near the capture unit, which sits among the front-end input buffers. The
+padding holds through the timing-driven placement and every later
+legalization, so repair and clock buffers cannot fill the room again.
+
+On the layout signed off in run SO4 (commit a26ece5's flow), the routed
+density within 50 um of the sites is 50.5% near pipeline A, 51.9% near
+pipeline B and 56.1% near the blanking logic, and the partial-sum loop keeps
+1.924 ns of slack at ss. Thirty-three ungated clk_core leaves lie within
+100 um of the blanking logic. Judged against the tree's largest leaf (32
+sinks) and the 150 ps clock-pin slew at the typical corner, with the slew
+assumed to grow with the sink count, they leave 262 spare sinks. ``make
+eco-density`` measures both.
 
 Each change is a script on the routed database that moves or resizes at most
 300 existing cells. Macros, clock tree, pins and all other placement are
