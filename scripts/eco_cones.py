@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_cones.py : changed fan-in cones as a layout patch
+# ----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import random
+import re
+import sys
+
+CONSTANT = re.compile(r"^\d*'[bB]([01])$")
+TOKEN = re.compile(r"\\\S+|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*(?:\[\d+\])?|\[\d+:\d+\]|[(){},.=]")
+DRIVE = re.compile(r"_\d+$")
+INVERTER = "sky130_fd_sc_hd__inv_2"
+
+
+class Failure(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = set()
+        self.outputs = set()
+        self.functions = {}
+        self.clocks = set()
+        self.resets = set()
+        self.sequential = False
+        self.buses = set()
+
+    @property
+    def boundary(self):
+        """Registers, clock gates and macros start and end cones."""
+        return self.sequential or any(pin not in self.functions for pin in self.outputs)
+
+
+def read_liberty(paths):
+    cells = {}
+    group = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+    attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+    for path in paths:
+        stack = []
+        cell = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            opened = group.match(line)
+            if opened:
+                kind, name = opened.groups()
+                name = name.replace('"', "").strip()
+                stack.append((kind, name))
+                if kind == "cell" and len(stack) == 2:
+                    cell = cells.setdefault(name.strip(), Cell(name.strip()))
+                elif kind in ("ff", "latch", "statetable") and cell is not None:
+                    cell.sequential = True
+                elif kind == "bus" and cell is not None:
+                    cell.buses.add(name.strip())
+            elif cell is not None and stack:
+                found = attribute.match(line)
+                if found:
+                    key, value = found.groups()
+                    kind, name = stack[-1]
+                    if kind in ("pin", "bus") and len(stack) == 3:
+                        if key == "direction" and value == "input":
+                            cell.inputs.add(name)
+                        elif key == "direction" and value == "output":
+                            cell.outputs.add(name)
+                        elif key == "function":
+                            cell.functions[name] = value
+                        elif key == "clock" and value == "true":
+                            cell.clocks.add(name)
+                    elif kind in ("ff", "latch") and key in ("clear", "preset"):
+                        cell.resets.update(re.findall(r"[A-Za-z_]\w*", value))
+                    elif kind == "cell" and key == "clock_gating_integrated_cell":
+                        cell.sequential = True
+            closes = line.count("}")
+            for _ in range(closes):
+                if stack:
+                    kind, _ = stack.pop()
+                    if kind == "cell" and len(stack) == 1:
+                        cell = None
+    if not cells:
+        raise Failure("no cell in the Liberty files")
+    return cells
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+
+def database_name(token):
+    """Name as the layout database spells it: escaped brackets stay escaped."""
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.path = path
+        self.library = library
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.alias = {}
+        self.read(pathlib.Path(path).read_text())
+        self.index()
+
+    def read(self, text):
+        start = re.search(r"^\s*module\s+\w+\s*\(.*?\)\s*;", text, re.M | re.S)
+        end = text.rfind("endmodule")
+        if start is None or end < 0:
+            raise Failure(f"{self.path}: no module")
+        for statement in text[start.end():end].split(";"):
+            tokens = TOKEN.findall(statement)
+            if not tokens:
+                continue
+            head = tokens[0]
+            if head in ("input", "output", "inout"):
+                self.declare(head, tokens[1:])
+            elif head in ("wire", "reg", "supply0", "supply1"):
+                continue
+            elif head == "assign":
+                target, value = self.expression(tokens[1:tokens.index("=")]), self.expression(tokens[tokens.index("=") + 1:])
+                for left, right in zip(target, value):
+                    self.alias[left] = right
+            else:
+                self.instance(tokens)
+
+    def declare(self, direction, tokens):
+        width = None
+        names = []
+        for token in tokens:
+            if token.startswith("[") and ":" in token:
+                high, low = (int(part) for part in token[1:-1].split(":"))
+                width = (high, low)
+            elif token != ",":
+                names.append(database_name(token))
+        target = self.inputs if direction == "input" else self.outputs
+        for name in names:
+            if width is None:
+                target.append(name)
+            else:
+                high, low = width
+                step = -1 if high >= low else 1
+                target.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+
+    def expression(self, tokens):
+        bits = []
+        for token in tokens:
+            if token in ("{", "}", ","):
+                continue
+            constant = CONSTANT.match(token)
+            if constant:
+                bits.append(f"CONST{constant.group(1)}")
+            elif "'" in token:
+                raise Failure(f"{self.path}: wide constant {token} is not read")
+            else:
+                bits.append(database_name(token))
+        return bits
+
+    def instance(self, tokens):
+        master, name = tokens[0], database_name(tokens[1])
+        cell = self.library.get(master)
+        if cell is None:
+            raise Failure(f"{self.path}: {name} is a {master}, which no Liberty file holds")
+        pins = {}
+        position = 2
+        while position < len(tokens):
+            if tokens[position] != ".":
+                position += 1
+                continue
+            pin = tokens[position + 1]
+            depth = 0
+            stop = position + 2
+            while True:
+                if tokens[stop] == "(":
+                    depth += 1
+                elif tokens[stop] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                stop += 1
+            bits = self.expression(tokens[position + 3:stop])
+            if pin in cell.buses:
+                for offset, net in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - offset}]"] = net
+            elif len(bits) == 1:
+                pins[pin] = bits[0]
+            elif bits:
+                raise Failure(f"{self.path}: {name}.{pin} takes {len(bits)} bits")
+            position = stop + 1
+        self.cells[name] = (master, pins)
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.alias:
+            net = self.alias[net]
+            seen += 1
+            if seen > 1000:
+                raise Failure(f"{self.path}: assignments loop at {net}")
+        return net
+
+    def index(self):
+        self.driver = {}
+        for name in self.inputs:
+            self.driver[name] = ("port", name)
+        for name, (master, pins) in self.cells.items():
+            cell = self.library[master]
+            for pin, net in pins.items():
+                if base_pin(pin) in cell.outputs:
+                    self.driver[self.resolve(net)] = (name, pin)
+
+    def kind(self, name):
+        return self.library[self.cells[name][0]]
+
+    def inputs_of(self, name):
+        master, pins = self.cells[name]
+        cell = self.library[master]
+        return sorted((pin, self.resolve(net)) for pin, net in pins.items() if base_pin(pin) in cell.inputs)
+
+    def outputs_of(self, name):
+        master, pins = self.cells[name]
+        cell = self.library[master]
+        return sorted((pin, self.resolve(net)) for pin, net in pins.items() if base_pin(pin) in cell.outputs)
+
+    def endpoints(self):
+        """Register, clock gate and macro inputs, and output ports."""
+        points = {}
+        for name in self.cells:
+            if self.kind(name).boundary:
+                for pin, net in self.inputs_of(name):
+                    points[(name, pin)] = net
+        for name in self.outputs:
+            points[("port", name)] = self.resolve(name)
+        return points
+
+
+def base_pin(pin):
+    return pin.split("[", 1)[0]
+
+
+def function(master):
+    return DRIVE.sub("", master)
+
+
+# ----------------------------------------------------------------------------
+# Cone signatures
+# ----------------------------------------------------------------------------
+
+
+class Signatures:
+    """Structural keys of cones back to registers, ports, macros and ties,
+    interned to numbers that both netlists share."""
+
+    def __init__(self):
+        self.table = {}
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def of(self, netlist):
+        memo = {}
+
+        def leaf(net):
+            if net.startswith("CONST"):
+                return self.intern(("const", net))
+            source = netlist.driver.get(net)
+            if source is None:
+                return self.intern(("undriven", net))
+            if source[0] == "port":
+                return self.intern(("port", net))
+            name, pin = source
+            if netlist.kind(name).boundary:
+                return self.intern(("register", name, pin))
+            return None
+
+        def signature(net):
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in memo:
+                    stack.pop()
+                    continue
+                value = leaf(top)
+                if value is not None:
+                    memo[top] = value
+                    stack.pop()
+                    continue
+                name, pin = netlist.driver[top]
+                inputs = netlist.inputs_of(name)
+                waiting = [source for _, source in inputs if source not in memo]
+                if waiting:
+                    if len(stack) > 200000:
+                        raise Failure(f"{netlist.path}: combinational loop through {name}")
+                    stack.extend(waiting)
+                    continue
+                master = netlist.cells[name][0]
+                memo[top] = self.intern(("gate", function(master), pin,
+                                         tuple((input_pin, memo[source]) for input_pin, source in inputs)))
+                stack.pop()
+            return memo[net]
+
+        return {point: signature(net) for point, net in netlist.endpoints().items()}
+
+
+# ----------------------------------------------------------------------------
+# Random simulation
+# ----------------------------------------------------------------------------
+
+
+class Simulation:
+    """Values of every net under the same random start points in both
+    netlists: registers, clock gates and macros by name and pin, input ports
+    by name. Each value holds one bit a pattern."""
+
+    def __init__(self, patterns, seed):
+        self.patterns = patterns
+        self.mask = (1 << patterns) - 1
+        self.random = random.Random(seed)
+        self.starts = {}
+        self.compiled = {}
+
+    def start(self, key):
+        if key not in self.starts:
+            self.starts[key] = self.random.getrandbits(self.patterns)
+        return self.starts[key]
+
+    def evaluator(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.compiled:
+            text = cell.functions[pin].strip()
+            if text in ("0", "1"):
+                value = self.mask if text == "1" else 0
+                self.compiled[key] = ((), lambda: value)
+            else:
+                names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+                body = re.sub(r"!\s*([A-Za-z_]\w*)", r"(MASK^\1)", text)
+                body = body.replace("!(", "MASK^(")
+                if re.search(r"[^A-Za-z0-9_&|^()\s]", body.replace("MASK", "")):
+                    raise Failure(f"function of {cell.name}/{pin} is not read: {text}")
+                function_text = f"lambda {', '.join(names)}: {body}"
+                self.compiled[key] = (names, eval(function_text, {"MASK": self.mask}))
+        return self.compiled[key]
+
+    def run(self, netlist):
+        values = {}
+
+        def leaf(net):
+            if net.startswith("CONST"):
+                return self.mask if net == "CONST1" else 0
+            source = netlist.driver.get(net)
+            if source is None:
+                return self.start(("undriven", net))
+            if source[0] == "port":
+                return self.start(("port", net))
+            name, pin = source
+            if netlist.kind(name).boundary:
+                return self.start(("register", name, pin))
+            return None
+
+        for net in list(netlist.driver) + [net for pins in netlist.cells.values() for net in pins[1].values()]:
+            net = netlist.resolve(net)
+            if net in values:
+                continue
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in values:
+                    stack.pop()
+                    continue
+                value = leaf(top)
+                if value is not None:
+                    values[top] = value
+                    stack.pop()
+                    continue
+                name, pin = netlist.driver[top]
+                inputs = dict(netlist.inputs_of(name))
+                waiting = [source for source in inputs.values() if source not in values]
+                if waiting:
+                    if len(stack) > 200000:
+                        raise Failure(f"{netlist.path}: combinational loop through {name}")
+                    stack.extend(waiting)
+                    continue
+                cell = netlist.kind(name)
+                for output, net_out in netlist.outputs_of(name):
+                    names, evaluate = self.evaluator(cell, base_pin(output))
+                    values[net_out] = evaluate(*(values[inputs[argument]] for argument in names)) & self.mask
+                stack.pop()
+        return values
+
+
+def cone(netlist, nets):
+    """Combinational cells in the fan-in of the nets."""
+    cells = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        name = source[0]
+        if netlist.kind(name).boundary or name in cells:
+            continue
+        cells.add(name)
+        stack.extend(source for _, source in netlist.inputs_of(name))
+    return cells
+
+
+# ----------------------------------------------------------------------------
+# Existing nets
+# ----------------------------------------------------------------------------
+
+
+class Existing:
+    """Old nets that a new net can take: one of equal value under the random
+    patterns, or the output of an old cell of the same function on the same
+    old nets. An old net serves only if its driver is in the routed database."""
+
+    def __init__(self, old, values, routed, patterns, entropy):
+        self.old = old
+        self.routed = routed
+        self.by_value = {}
+        self.by_structure = {}
+        for net, value in values.items():
+            ones = bin(value).count("1")
+            if min(ones, patterns - ones) < entropy:
+                continue
+            if self.available(net):
+                self.by_value.setdefault(value, net)
+        for name, (master, _) in old.cells.items():
+            if old.kind(name).boundary or not self.in_database(name, master):
+                continue
+            key = (function(master), tuple(old.inputs_of(name)))
+            self.by_structure.setdefault(key, name)
+
+    def in_database(self, name, master):
+        routed = self.routed.get(name)
+        if routed is None:
+            return False
+        return function(routed) in (function(master), function(master).replace("__", "__s", 1))
+
+    def available(self, net):
+        source = self.old.driver.get(net)
+        if source is None or net.startswith("CONST"):
+            return False
+        if source[0] == "port":
+            return True
+        name, _ = source
+        if function(self.old.cells[name][0]) == "sky130_fd_sc_hd__conb":
+            return False
+        return self.in_database(name, self.old.cells[name][0])
+
+    def driver(self, net):
+        return self.old.driver[net]
+
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+
+def tcl_word(name):
+    if re.search(r"[\s{}]", name):
+        raise Failure(f"name {name!r} cannot be written as a Tcl word")
+    return "{" + name + "}"
+
+
+def new_name(name, revision, letter):
+    path, _, local = name.rpartition(".")
+    local = local.strip("_").replace("\\", "").replace("[", "_").replace("]", "").replace("$", "_")
+    word = f"{revision}_{letter}{local}"
+    return f"{path}.{word}" if path else word
+
+
+class Patch:
+    """Creates what the new cones need and takes the rest from the database."""
+
+    def __init__(self, new, values, existing, revision, mask):
+        self.new = new
+        self.values = values
+        self.existing = existing
+        self.revision = revision
+        self.lines = []
+        self.sources = {}
+        self.created = []
+        self.reused = set()
+        self.ties = 0
+        self.inverters = 0
+        self.mask = mask
+
+    def reference(self, old_net):
+        source = self.existing.driver(old_net)
+        if source[0] == "port":
+            return f"[eco_port_net {tcl_word(old_net)}]"
+        name, pin = source
+        if not self.existing.old.kind(name).boundary:
+            self.reused.add(name)
+        return f"[eco_net {tcl_word(name)} {pin}]"
+
+    def realize(self, net, load):
+        """Tcl expression for the database net that carries a new net."""
+        if net in self.sources:
+            return self.sources[net]
+        if net.startswith("CONST"):
+            return self.tie(net, load)
+        source = self.new.driver.get(net)
+        if source is None:
+            raise Failure(f"new net {net} has no driver")
+        if source[0] == "port":
+            if net not in self.existing.old.inputs:
+                raise Failure(f"input port {net} is new")
+            self.sources[net] = f"[eco_port_net {tcl_word(net)}]"
+            return self.sources[net]
+        name, pin = source
+        master = self.new.cells[name][0]
+        if self.new.kind(name).boundary:
+            if not self.existing.in_database(name, master):
+                raise Failure(f"{name} drives a changed cone but is not in the routed database")
+            self.sources[net] = f"[eco_net {tcl_word(name)} {pin}]"
+            return self.sources[net]
+
+        old_net = self.existing.by_value.get(self.values[net])
+        if old_net is not None:
+            self.sources[net] = self.reference(old_net)
+            return self.sources[net]
+        if function(master) == "sky130_fd_sc_hd__conb":
+            return self.tie("CONST1" if pin == "HI" else "CONST0", load)
+
+        # An old net of the opposite value takes one inverter in place of a cone.
+        old_net = self.existing.by_value.get(self.values[net] ^ self.mask)
+        if old_net is not None:
+            self.inverters += 1
+            name = new_name(f"{name}_{pin}", self.revision, "inv")
+            variable = f"inverter{self.inverters}"
+            self.lines.append(f"set {variable} [eco_create {tcl_word(name)} {INVERTER}]")
+            self.lines.append(f"set {variable}_Y [eco_output ${variable} Y {tcl_word(name + '_net')}]")
+            self.lines.append(f"eco_connect ${variable} A {self.reference(old_net)}")
+            self.sources[net] = f"${variable}_Y"
+            return self.sources[net]
+
+        inputs = [(input_pin, self.realize(source_net, name)) for input_pin, source_net in self.new.inputs_of(name)]
+        if net in self.sources:
+            return self.sources[net]
+
+        # Same function on the same old nets
+        if all(text.startswith("[eco_") for _, text in inputs):
+            old_inputs = tuple((input_pin, self.old_of.get(text)) for input_pin, text in inputs)
+            partner = self.existing.by_structure.get((function(master), old_inputs))
+            if partner is not None:
+                self.reused.add(partner)
+                for output, output_net in self.new.outputs_of(name):
+                    self.sources[output_net] = f"[eco_net {tcl_word(partner)} {output}]"
+                return self.sources[net]
+
+        variable = self.create(name, master, False)
+        for input_pin, text in inputs:
+            self.lines.append(f"eco_connect ${variable} {input_pin} {text}")
+        return self.sources[net]
+
+    def tie(self, net, load):
+        self.ties += 1
+        name = new_name(load, self.revision, f"tie{self.ties}_")
+        self.lines.append(f"set tie{self.ties} [eco_tie {tcl_word(name)} {net[-1]}]")
+        return f"$tie{self.ties}"
+
+    def create(self, name, master, register):
+        instance = name if register else new_name(name, self.revision, "c")
+        variable = f"cell{len(self.created)}"
+        self.created.append(name)
+        self.lines.append(f"set {variable} [eco_create {tcl_word(instance)} {master}]")
+        for pin, net in self.new.outputs_of(name):
+            suffix = "" if pin in ("X", "Y", "Q", "GCLK") else f"_{pin}"
+            net_name = new_name(name, self.revision, "n") + suffix
+            self.lines.append(f"set {variable}_{pin} [eco_output ${variable} {pin} {tcl_word(net_name)}]")
+            self.sources[net] = f"${variable}_{pin}"
+        return variable
+
+    def write(self, changed, new_registers):
+        # Old nets by the text that names them, for the structural match
+        self.old_of = {}
+        for net, source in self.existing.old.driver.items():
+            if source[0] == "port":
+                self.old_of[f"[eco_port_net {tcl_word(net)}]"] = net
+            else:
+                self.old_of[f"[eco_net {tcl_word(source[0])} {source[1]}]"] = net
+
+        self.lines.append("# Registers")
+        registers = {}
+        for name in new_registers:
+            registers[name] = self.create(name, self.new.cells[name][0], True)
+            self.lines.append(f"lappend eco_registers ${registers[name]}")
+
+        library = self.new.library
+        for (name, pin), net in sorted(changed.items()):
+            self.lines.append("")
+            self.lines.append(f"# {name}/{pin}")
+            text = self.realize(net, pin if name == "port" else name)
+            if name == "port":
+                self.lines.append(f"eco_drive_port {tcl_word(pin)} {text}")
+            elif name in registers:
+                cell = library[self.new.cells[name][0]]
+                role = "clock" if pin in cell.clocks else "reset" if pin in cell.resets else "data"
+                self.lines.append(f"eco_connect ${registers[name]} {pin} {text} {role}")
+            else:
+                self.lines.append(f"eco_reconnect {tcl_word(name)} {pin} {text}")
+        return "\n".join(self.lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def routed_masters(path):
+    masters = {}
+    instance = re.compile(r"^\s*(sky130\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    for master, name in instance.findall(pathlib.Path(path).read_text()):
+        masters[database_name(name)] = master
+    if not masters:
+        raise Failure(f"{path}: no instance")
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Changed cones of a revision as a layout patch")
+    parser.add_argument("--old", required=True, help="netlist of the synthesized base")
+    parser.add_argument("--new", required=True, help="netlist of the synthesized revision")
+    parser.add_argument("--routed", required=True, help="netlist of the routed base")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--revision", required=True, help="prefix of created names")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--entropy", type=int, default=16,
+                        help="least count of ones and of zeros for an old net to be taken by value")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    # Cones are realized depth first, and an adder's carry chain is deep.
+    sys.setrecursionlimit(50000)
+
+    try:
+        library = read_liberty(args.liberty)
+        old = Netlist(args.old, library)
+        new = Netlist(args.new, library)
+        routed = routed_masters(args.routed)
+
+        # Endpoints whose cone differs in structure, then those that differ in value
+        signatures = Signatures()
+        old_shapes = signatures.of(old)
+        new_shapes = signatures.of(new)
+        old_endpoints = old.endpoints()
+        new_endpoints = new.endpoints()
+        reshaped = [point for point, shape in new_shapes.items() if old_shapes.get(point) != shape]
+
+        simulation = Simulation(args.patterns, args.seed)
+        old_values = simulation.run(old)
+        new_values = simulation.run(new)
+        changed = {point: new_endpoints[point] for point in reshaped
+                   if point not in old_endpoints
+                   or old_values[old_endpoints[point]] != new_values[new_endpoints[point]]}
+
+        removed = sorted(point for point in old_endpoints if point not in new_endpoints)
+        if removed:
+            raise Failure(f"endpoints removed: {', '.join(f'{n}/{p}' for n, p in removed[:10])}")
+        new_registers = sorted({name for name, _ in changed if name != "port" and name not in old.cells})
+        retyped = sorted({name for name, _ in changed if name != "port" and name in old.cells
+                          and function(old.cells[name][0]) != function(new.cells[name][0])})
+        if retyped:
+            raise Failure(f"registers of another type: {', '.join(retyped[:10])}")
+        missing = sorted({name for name, _ in changed if name != "port" and name not in new_registers
+                          and name not in routed})
+        if missing:
+            raise Failure(f"endpoints not in the routed netlist: {', '.join(missing[:10])}")
+
+        existing = Existing(old, old_values, routed, args.patterns, args.entropy)
+        patch = Patch(new, new_values, existing, args.revision, simulation.mask)
+        text = patch.write(changed, new_registers)
+
+        # Old cells that feed nothing any more
+        kept = [net for point, net in old_endpoints.items() if point not in changed]
+        reused = [net for name in patch.reused for _, net in old.outputs_of(name)]
+        live = cone(old, kept + reused)
+        dead = cone(old, [old_endpoints[point] for point in changed if point in old_endpoints]) - live
+    except Failure as failure:
+        print(f"eco_cones: FAIL {failure}", file=sys.stderr)
+        return 1
+
+    header = [
+        f"# Layout patch of {args.revision}",
+        f"# old {args.old}",
+        f"# new {args.new}",
+        "",
+    ]
+    pathlib.Path(args.patch).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(args.patch).write_text("\n".join(header) + text)
+
+    registers = set(new_registers)
+    summary = [
+        f"endpoints reshaped  {len(reshaped)}",
+        f"endpoints changed   {len(changed)}",
+        f"registers added     {len(new_registers)}",
+        f"cells created       {len([name for name in patch.created if name not in registers]) + patch.ties + patch.inverters}",
+        f"cells reused        {len(patch.reused)}",
+        f"cells left dead     {len(dead)}",
+    ]
+    report = summary + ["", "# changed endpoints"]
+    report += [f"{name}/{pin}" if name != "port" else f"port {pin}" for name, pin in sorted(changed)]
+    report += ["", "# registers added"] + new_registers
+    report += ["", "# cells left dead"] + sorted(dead)
+    pathlib.Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(args.report).write_text("\n".join(report) + "\n")
+    for line in summary:
+        print(f"eco_cones: {line}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
