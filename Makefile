@@ -400,3 +400,23 @@ utilization:
 
 test-checks:
 	python3 -m unittest discover -s tests -p 'test_own_checks.py'
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+ECO_LIMIT ?= 300
+
+.PHONY: eco-changes test-eco-changes
+
+# Existing cells that the change moved or resized, against the limit
+ECO_BASE_DEF       ?= $(ECO_FROM_DIR)/layout/8_final.def
+ECO_DEF            ?= $(LAYOUT_DIR)/8_final.def
+ECO_CHANGES_REPORT ?= $(LAYOUT_DIR)/eco_changes.rpt
+
+eco-changes:
+	python3 scripts/eco_changes.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
+	  --limit $(ECO_LIMIT) --report $(ECO_CHANGES_REPORT)
+
+test-eco-changes:
+	python3 -m unittest discover -s tests -p 'test_eco_changes.py'

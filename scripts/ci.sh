@@ -33,6 +33,7 @@ step docs make -s docs
 step floorplan-check-test make -s test-floorplan-check
 step route-check-test make -s test-route-check
 step own-checks-test make -s test-checks
+step eco-changes-test make -s test-eco-changes
 step xcheck make -s xcheck
 
 # Function: lock, design, bench, coverage and mutants
