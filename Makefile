@@ -405,9 +405,47 @@ test-checks:
 # ECO layout
 # ----------------------------------------------------------------------------
 
-ECO_LIMIT ?= 300
+# A revision's RTL is laid onto the routed database of the revision before
+# it (eco1 onto the base, eco2 onto eco1), in a build folder of its own.
+REV           ?= eco1
+ECO_FROM      ?= $(if $(filter eco2,$(REV)),eco1,base)
+ECO_TREE      ?= build/rev/$(REV)
+ECO_RTL_FILES  = $(sort $(wildcard $(ECO_TREE)/rtl/*.sv))
+ECO_BUILD     ?= $(BUILD)/$(REV)
+ECO_FROM_DIR  ?= $(if $(filter base,$(ECO_FROM)),$(BUILD),$(BUILD)/$(ECO_FROM))/$(DESIGN_TOP)
+ECO_LIMIT     ?= 300
 
-.PHONY: eco-changes test-eco-changes
+.PHONY: eco eco-revision eco-stages eco-changes test-eco-changes
+
+eco: eco-revision
+	$(MAKE) eco-stages BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" ECO_FROM_DIR=$(ECO_FROM_DIR)
+
+eco-revision:
+	python3 scripts/make_revision.py --rev $(REV) --out $(ECO_TREE)
+
+# Synthesis of the revision, its patch against the routed database before it,
+# the layout change and the final views. Run with BUILD set to the
+# revision's folder, as the eco target does.
+eco-stages: synth
+	@mkdir -p $(LAYOUT_DIR)
+	@$(STAMP) $(B)/stamps/eco_patch.stamp \
+	  --inputs $(B)/stamps/synth.stamp scripts/eco_cones.py $(ECO_FROM_DIR)/synth/synth.v $(ECO_FROM_DIR)/layout/8_final.v \
+	  --settings $(STAGE_SETTINGS) REV=$(REV) \
+	  -- python3 scripts/eco_cones.py --old $(ECO_FROM_DIR)/synth/synth.v --new $(SYNTH_DIR)/synth.v \
+	       --routed $(ECO_FROM_DIR)/layout/8_final.v --liberty $(SLOW_LIB) $(SRAM_LIBS) --revision $(REV) \
+	       --patch $(LAYOUT_DIR)/eco_patch.tcl --report $(LAYOUT_DIR)/eco_cones.rpt
+	@$(STAMP) $(B)/stamps/eco.stamp \
+	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl \
+	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) constraints/margins.sdc \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) \
+	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
+	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
+	@$(STAMP) $(B)/stamps/finish.stamp \
+	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
+	  --settings $(STAGE_SETTINGS) \
+	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
+	$(MAKE) -o finish gds routed-timing check-route picture
+	$(MAKE) eco-changes
 
 # Existing cells that the change moved or resized, against the limit
 ECO_BASE_DEF       ?= $(ECO_FROM_DIR)/layout/8_final.def

@@ -1,0 +1,828 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : functional change on the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set base_dir $::env(ECO_BASE_DIR)
+read_db $base_dir/8_final.odb
+layout_settings
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_thread_count $::env(ROUTE_THREADS)
+
+set reports $layout_dir/reports/eco
+file mkdir $reports $layout_dir/reports/route
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_sequential {inst} {
+  return [regexp {__(s?e?df|dl|sdl|sdlclkp|dlclkp)[a-z]*_[0-9]+$} [master_of $inst]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(clk)?buf_[0-9]+$} [master_of $inst]]
+}
+
+# Cells of one input that the tree builder and repair use
+proc is_repeater {inst} {
+  return [regexp {__(clk)?(buf|inv|bufbuf|bufinv|invlp)(lp)?_[0-9]+$} [master_of $inst]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {__(clk)?(inv|bufinv|invlp)(lp)?_[0-9]+$} [master_of $inst]]
+}
+
+proc is_flop {inst} {
+  return [regexp {__s?e?df[a-z]*_[0-9]+$} [master_of $inst]]
+}
+
+# Loads other than antenna diodes
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match *__diode_* [master_of [$iterm getInst]]]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Nets of the same polarity below a net, through buffers and inverter pairs,
+# the net itself first
+proc buffer_tree {net} {
+  set nets [list [list $net 0]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] current parity
+    foreach iterm [loads_of $current] {
+      set inst [$iterm getInst]
+      if {![is_repeater $inst]} continue
+      set flip [expr {$parity ^ [is_inverter $inst]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $flip]
+        }
+      }
+    }
+  }
+  set result {}
+  foreach item $nets {
+    if {[lindex $item 1] == 0} {
+      lappend result [lindex $item 0]
+    }
+  }
+  return $result
+}
+
+# Port or clock gate at the top of a clock net, through buffers and inverters
+proc clock_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Registers, macros, taps, fill, diodes and the clock tree are never swept,
+# whatever they drive.
+proc sweepable {inst} {
+  set master [master_of $inst]
+  if {[[$inst getMaster] isBlock] || [is_sequential $inst] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  if {[regexp {__(tapvpwrvgnd|fill|decap|diode|clk)} $master]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" || [llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Patch commands
+# ----------------------------------------------------------------------------
+
+set eco_new       {}
+set eco_registers {}
+set eco_roles     {}
+set eco_touched   [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc eco_net {name pin} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the routed database"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+
+  # An output that drove nothing lost its net in the flow.
+  if {[$iterm getNet] eq "NULL"} {
+    if {![$iterm isOutputSignal]} {
+      error "eco: $name/$pin has no net"
+    }
+    set net [odb::dbNet_create $::block [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+proc eco_port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc eco_create {name master} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "eco: instance $name exists already"
+  }
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell $name]
+  lappend ::eco_new $name
+  return $inst
+}
+
+proc eco_output {inst pin name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name exists already"
+  }
+  [$inst findITerm $pin] connect $net
+  return $net
+}
+
+proc eco_tie {name value} {
+  set inst [eco_create $name sky130_fd_sc_hd__conb_1]
+  return [eco_output $inst [expr {$value ? "HI" : "LO"}] ${name}_net]
+}
+
+proc eco_connect {inst pin net {role data}} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  $iterm connect $net
+  touch $net
+  if {$role ne "data"} {
+    lappend ::eco_roles [list [$inst getName] $pin $role]
+  }
+}
+
+# A changed endpoint keeps the buffers that stand in front of it alone, hold
+# buffers among them, and their first input takes the new net.
+proc eco_reconnect {name pin net} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the routed database"
+  }
+  set iterm [$inst findITerm $pin]
+  while {1} {
+    set old [$iterm getNet]
+    if {$old eq "NULL"} break
+    set driver [driver_of $old]
+    if {$driver eq "" || [llength [loads_of $old]] != 1 || [llength [$old getBTerms]] > 0} break
+    set buffer [$driver getInst]
+    if {![regexp {__(buf|dlygate[a-z0-9]*|dlymetal[a-z0-9]*|clkdlybuf[a-z0-9]*)_[0-9]+$} [master_of $buffer]]} break
+    set iterm [$buffer findITerm A]
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_drive_port {name net} {
+  set bterm [$::block findBTerm $name]
+  set old [$bterm getNet]
+  set driver [driver_of $old]
+  if {$driver ne "" && [llength [loads_of $old]] == 0 && [is_buffer [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    touch [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    touch $old
+    $bterm disconnect
+    $bterm connect $net
+  }
+  touch $net
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# Decaps went in with the fill, as cells of the core, so they go out with it.
+remove_fillers
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {__(decap|fill)_[0-9]+$} [master_of $inst]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco: $fill_removed decap cells removed with the fill"
+
+# Every existing cell as it stands, to tell later what moved or changed
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [list [master_of $inst] [$inst getLocation] [$inst getOrient] [$inst getId]]
+}
+
+global_route -start_incremental
+
+# Cells that drove nothing before the change, antenna load gates among them,
+# stay as they are.
+set idle [dict create]
+foreach inst [$block getInsts] {
+  if {[sweepable $inst]} {
+    dict set idle [$inst getName] 1
+  }
+}
+
+source $::env(ECO_PATCH)
+puts "eco: patch made [llength $eco_new] cells, [llength $eco_registers] of them registers"
+
+# ----------------------------------------------------------------------------
+# Scan twins of new registers
+# ----------------------------------------------------------------------------
+
+set scan_enable [$block findNet scan_en]
+set twins {}
+foreach inst $eco_registers {
+  set name   [$inst getName]
+  set master [master_of $inst]
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master -> base]} {
+    error "eco: register $name is a $master, which has no scan twin"
+  }
+  set twin [$db findMaster sky130_fd_sc_hd__s$base]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SCE] connect $scan_enable
+  lappend twins $scan
+}
+set eco_registers $twins
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+set swept 0
+set dead_diodes 0
+set dead_list [open $reports/swept.txt w]
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {[sweepable $inst] && ![dict exists $idle [$inst getName]]} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} break
+  foreach inst $dead {
+    puts $dead_list "[plain [$inst getName]] [master_of $inst]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {$other ne $iterm} {
+            odb::dbInst_destroy [$other getInst]
+            incr dead_diodes
+          }
+        }
+        dict unset ::eco_touched [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        touch $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+  }
+}
+close $dead_list
+puts "eco: $swept dead cells swept, with $dead_diodes antenna diodes"
+
+# ----------------------------------------------------------------------------
+# Placement of new cells
+# ----------------------------------------------------------------------------
+
+set new_insts {}
+foreach name $eco_new {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend new_insts $inst
+  }
+}
+
+# Each new cell goes to the mean of the cells that share its nets, new ones
+# by their last spot. Wide nets pull nowhere, and a register is pulled by its
+# data alone, not by its clock, reset or scan pins.
+set spot [dict create]
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_insts {
+    set xs 0
+    set ys 0
+    set count 0
+    set register [is_sequential $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+      if {$register && [[$iterm getMTerm] getName] ni {D Q Q_N}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $status [$neighbour getName]]} {
+          lassign [center $neighbour] x y
+        } elseif {[dict exists $spot [$neighbour getName]]} {
+          lassign [dict get $spot [$neighbour getName]] x y
+        } else {
+          continue
+        }
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set spot [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $spot [$inst getName]]} {
+    error "eco: [$inst getName] connects to nothing placed"
+  }
+  lassign [dict get $spot [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Existing cells stay locked until the final placement, so that only new
+# ones move into free sites. Repair legalizes as it goes and would otherwise
+# push neighbours aside.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+detailed_placement
+
+set moves {}
+foreach inst $new_insts {
+  lassign [dict get $spot [$inst getName]] x y
+  lappend moves [expr {[distance [list $x $y] [center $inst]] / double($dbu)}]
+}
+puts [format "eco: %d new cells placed, farthest %.1f um from its spot" [llength $new_insts] \
+  [tcl::mathfunc::max 0 {*}$moves]]
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan enable of new registers
+# ----------------------------------------------------------------------------
+
+# Leaf nets of a clock tree: nets below the root that reach register clocks
+proc clock_leaves {root} {
+  set leaves {}
+  foreach net [buffer_tree $root] {
+    foreach iterm [loads_of $net] {
+      if {[is_flop [$iterm getInst]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc sink_count {net} {
+  return [llength [loads_of $net]]
+}
+
+# The leaf with the fewest sinks within reach of the register takes it, up to
+# the largest cluster that the tree builder made on that root.
+proc choose_leaf {root inst} {
+  set leaves [clock_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "eco: clock net [$root getName] has no leaves"
+  }
+  set cluster 0
+  foreach net $leaves {
+    set cluster [expr {max($cluster, [sink_count $net])}]
+  }
+  set here [center $inst]
+  foreach reach {60 120 240 480 960} {
+    set limit [expr {$reach * $::dbu}]
+    set best ""
+    foreach net $leaves {
+      set driver [driver_of $net]
+      if {$driver eq "" || [distance $here [center [$driver getInst]]] > $limit} continue
+      set sinks [sink_count $net]
+      if {$sinks >= $cluster} continue
+      set near [distance $here [center [$driver getInst]]]
+      if {$best eq "" || $sinks < [lindex $best 1] || ($sinks == [lindex $best 1] && $near < [lindex $best 2])} {
+        set best [list $net $sinks $near]
+      }
+    }
+    if {$best ne ""} {
+      return [lindex $best 0]
+    }
+  }
+  error "eco: no leaf of [$root getName] has room for [$inst getName]"
+}
+
+# The nearest net of a buffered tree
+proc nearest_branch {root inst} {
+  set here [center $inst]
+  set best $root
+  set best_distance ""
+  foreach net [buffer_tree $root] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set far [distance $here [center [$driver getInst]]]
+    if {$best_distance eq "" || $far < $best_distance} {
+      set best $net
+      set best_distance $far
+    }
+  }
+  return $best
+}
+
+set leaves [open $reports/clock_leaves.txt w]
+foreach entry $eco_roles {
+  lassign $entry name pin role
+  set inst  [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set root  [$iterm getNet]
+  switch $role {
+    clock {
+      set net [choose_leaf $root $inst]
+      puts $leaves "[plain $name] [plain [$net getName]] [sink_count $net] sinks before"
+    }
+    reset {
+      set net [nearest_branch $root $inst]
+    }
+    default {
+      continue
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+close $leaves
+
+foreach inst $eco_registers {
+  set iterm [$inst findITerm SCE]
+  set net [nearest_branch $scan_enable $inst]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains as the stitching listed them, by plain instance name
+set chains [dict create]
+set chain_file [open $base_dir/scan_chains.txt r]
+while {[gets $chain_file line] >= 0} {
+  set line [string trim [lindex [split $line "#"] 0]]
+  if {$line eq ""} continue
+  lassign $line chain position name
+  dict lappend chains $chain $name
+}
+close $chain_file
+
+set where [dict create]
+dict for {chain names} $chains {
+  set position 0
+  foreach name $names {
+    dict set where $name [list $chain $position]
+    incr position
+  }
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {[dict exists $where $name] && [$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+
+# A new register goes into the chain ahead of the nearest chain flop of its
+# own clock, but never between a synchronizer's two stages.
+foreach inst $eco_registers {
+  set here [center $inst]
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  set ranked {}
+  foreach flop $flops {
+    lappend ranked [list [distance $here [center $flop]] $flop]
+  }
+  set next ""
+  foreach item [lsort -integer -index 0 $ranked] {
+    set flop [lindex $item 1]
+    if {[regexp {\.stage2\$} [plain [$flop getName]]]} continue
+    if {[clock_root [[$flop findITerm CLK] getNet]] ne $domain} continue
+    set next $flop
+    break
+  }
+  if {$next eq ""} {
+    error "eco: no chain flop on the clock of [$inst getName]"
+  }
+
+  set scan_data [$next findITerm SCD]
+  set previous [$scan_data getNet]
+  set output [[$inst findITerm Q] getNet]
+  $scan_data disconnect
+  $scan_data connect $output
+  [$inst findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $previous
+  touch $previous
+  touch $output
+
+  lassign [dict get $where [plain [$next getName]]] chain position
+  set names [dict get $chains $chain]
+  dict set chains $chain [linsert $names $position [plain [$inst getName]]]
+  dict set where [plain [$inst getName]] [list $chain $position]
+  set index 0
+  foreach name [dict get $chains $chain] {
+    dict set where $name [list $chain $index]
+    incr index
+  }
+  lappend flops $inst
+  puts "eco: [plain [$inst getName]] stitched into chain $chain at $position, ahead of [plain [$next getName]]"
+}
+
+set listing [open $layout_dir/scan_chains.txt w]
+puts $listing "# chain position instance"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $listing "$chain $position $name"
+    incr position
+  }
+}
+close $listing
+
+# ----------------------------------------------------------------------------
+# Timing of the new logic
+# ----------------------------------------------------------------------------
+
+read_liberty $::env(FAST_LIB)
+set ::clock_tree_built 1
+read_sdc -mode func  constraints/func.sdc
+read_sdc -mode func  constraints/margins.sdc
+read_sdc -mode shift constraints/shift.sdc
+foreach mode {func shift} {
+  define_scene ${mode}_ss_100C_1v60 -mode $mode -liberty [concat $::env(SLOW_LIB) $::env(SRAM_LIBS)]
+  define_scene ${mode}_ff_n40C_1v95 -mode $mode -liberty [concat $::env(FAST_LIB) $::env(SRAM_LIBS)]
+}
+global_connect
+estimate_parasitics -placement
+
+proc report_slack {stage} {
+  foreach mode {func shift} {
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+      set scene [get_scenes ${mode}_${corner}]
+      puts [format "eco: %-8s %-22s setup %7.3f ns  hold %7.3f ns" $stage ${mode}_${corner} \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+  }
+}
+report_slack patched
+
+# Repair may size and buffer the new cells and the existing cells that drive
+# them, and leaves every other cell alone, so that the change stays small.
+set free [dict create]
+foreach inst $new_insts {
+  dict set free [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+    set driver [driver_of $net]
+    if {$driver ne "" && ![is_sequential [$driver getInst]] && ![[$driver getInst] isDoNotTouch]} {
+      dict set free [[$driver getInst] getName] 1
+    }
+  }
+}
+set free_nets [dict create]
+foreach name [dict keys $free] {
+  set nets {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set free_nets $name $nets
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set open_nets [dict create]
+dict for {name nets} $free_nets {
+  foreach net $nets {
+    dict set open_nets $net 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach name [dict keys $free] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: repair may change [dict size $free] cells on [dict size $open_nets] nets"
+
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.05
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# A cell that repair made may carry the name of one that the sweep or repair
+# took out, and is renamed, so that a name always means the same cell.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name] && [lindex [dict get $status $name] 3] != [$inst getId]} {
+    $inst rename ${name}_$::env(ECO_REVISION)
+    incr renamed
+  }
+}
+puts "eco: $renamed new cells renamed off old names"
+
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+report_slack repaired
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_connect
+
+# Nets of new, resized or moved cells lose their wires, with those that the
+# patch touched.
+set added   0
+set resized 0
+set moved   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $status $name]} {
+    incr added
+  } else {
+    lassign [dict get $status $name] master location orient
+    if {$master ne [master_of $inst]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved"
+
+# A free cell that repair took out leaves its nets changed too.
+dict for {name nets} $free_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net $nets {
+      dict set eco_touched $net 1
+    }
+  }
+}
+
+set rerouted 0
+foreach name [dict keys $eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: wires of $rerouted touched nets removed"
+
+global_route -end_incremental
+
+detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
+
+# Rerouted long nets can break antenna rules again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports/antenna_$round.rpt]
+  puts "eco: antenna round $round, $violations violations"
+  if {$violations == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
+}
+
+save_stage 7_route
