@@ -40,16 +40,22 @@ def arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--rtl", nargs="+", default=[])
+    parser.add_argument("--golden", help="netlist that stands in for the RTL")
     parser.add_argument("--parameter", nargs="*", default=[])
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints")
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--budget", type=int, default=900)
-    return parser.parse_args()
+    args = parser.parse_args()
+    if bool(args.rtl) == bool(args.golden):
+        parser.error("give either --rtl or --golden")
+    if args.rtl and not args.hints:
+        parser.error("--rtl needs --hints")
+    return args
 
 
 def real_file(name):
@@ -124,9 +130,8 @@ def remove_outputs(text, top, ports):
     return text
 
 
-def copy_netlist(args, run):
-    source = real_file(args.netlist)
-    target = run / "in/net.v"
+def copy_netlist(args, source, target):
+    source = real_file(source)
     if args.remove_port:
         text = source.read_text()
         target.write_text(remove_outputs(text, args.top, args.remove_port))
@@ -237,10 +242,15 @@ def main():
     (run / "in").mkdir(parents=True)
 
     libraries = [real_file(name) for name in args.liberty]
-    hints = real_folder(args.hints)
+    hints = real_folder(args.hints) if args.hints else ""
 
-    open_kinds = write_reference(args, run, libraries)
-    copy_netlist(args, run)
+    # A golden netlist is taken as it is, and holds no x.
+    if args.golden:
+        copy_netlist(args, args.golden, run / "in/ref.v")
+        open_kinds = []
+    else:
+        open_kinds = write_reference(args, run, libraries)
+    copy_netlist(args, args.netlist, run / "in/net.v")
     write_job(args, run, libraries, hints, open_kinds)
     verdict, code, elapsed = run_check(args, run)
 

@@ -21,6 +21,9 @@ LAYOUT_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 export WIRING_CHECK := tools/wiring_check.tcl
 EQUIV_RUN  = python3 tools/equiv.py --checker $(EQCHECK) --synthesis $(GATESYN) --template tools/equiv.yaml.in
 
+# Netlist against netlist
+EQUIV_NETLIST_RUN = python3 tools/equiv.py --checker $(EQCHECK) --template tools/equiv_netlist.yaml.in
+
 # ----------------------------------------------------------------------------
 # Check command lines
 # ----------------------------------------------------------------------------
