@@ -327,9 +327,21 @@ class Simulation:
         self.starts = {}
         self.compiled = {}
 
+    # Patterns come in eight parts of their own density of ones, so that
+    # decodes of wide words (an address equal to 1, say) are hit too.
+    DENSITIES = (1, 1, -2, 2, -4, 4, -7, 7)
+
     def start(self, key):
         if key not in self.starts:
-            self.starts[key] = self.random.getrandbits(self.patterns)
+            part = self.patterns // len(self.DENSITIES)
+            value = 0
+            for index, density in enumerate(self.DENSITIES):
+                bits = self.random.getrandbits(part)
+                for _ in range(abs(density) - 1):
+                    other = self.random.getrandbits(part)
+                    bits = bits & other if density < 0 else bits | other
+                value |= bits << (index * part)
+            self.starts[key] = value
         return self.starts[key]
 
     def evaluator(self, cell, pin):
@@ -396,6 +408,28 @@ class Simulation:
         return values
 
 
+def support(netlist, net):
+    """Registers, clock gates, macros and input ports that a net depends on."""
+    points = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net.startswith("CONST"):
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None:
+            points.add(("undriven", net))
+        elif source[0] == "port":
+            points.add(("port", net))
+        elif netlist.kind(source[0]).boundary:
+            points.add(("register", source[0], source[1]))
+        else:
+            stack.extend(input_net for _, input_net in netlist.inputs_of(source[0]))
+    return points
+
+
 def cone(netlist, nets):
     """Combinational cells in the fan-in of the nets."""
     cells = set()
@@ -423,13 +457,12 @@ def cone(netlist, nets):
 
 
 class Existing:
-    """Old nets that a new net can take: one of equal value under the random
-    patterns, or the output of an old cell of the same function on the same
-    old nets. An old net serves only if its driver is in the routed database."""
+    """Nets of the routed database that a new net can take: one of equal value
+    under the random patterns, or the output of a cell of the same function
+    on the same nets."""
 
-    def __init__(self, old, values, routed, patterns, entropy):
-        self.old = old
-        self.routed = routed
+    def __init__(self, routed, values, patterns, entropy):
+        self.old = routed
         self.by_value = {}
         self.by_structure = {}
         for net, value in values.items():
@@ -438,17 +471,17 @@ class Existing:
                 continue
             if self.available(net):
                 self.by_value.setdefault(value, net)
-        for name, (master, _) in old.cells.items():
-            if old.kind(name).boundary or not self.in_database(name, master):
+        for name, (master, _) in routed.cells.items():
+            if routed.kind(name).boundary:
                 continue
-            key = (function(master), tuple(old.inputs_of(name)))
+            key = (function(master), tuple(routed.inputs_of(name)))
             self.by_structure.setdefault(key, name)
 
     def in_database(self, name, master):
-        routed = self.routed.get(name)
-        if routed is None:
+        cell = self.old.cells.get(name)
+        if cell is None:
             return False
-        return function(routed) in (function(master), function(master).replace("__", "__s", 1))
+        return function(cell[0]) in (function(master), function(master).replace("__", "__s", 1))
 
     def available(self, net):
         source = self.old.driver.get(net)
@@ -456,10 +489,7 @@ class Existing:
             return False
         if source[0] == "port":
             return True
-        name, _ = source
-        if function(self.old.cells[name][0]) == "sky130_fd_sc_hd__conb":
-            return False
-        return self.in_database(name, self.old.cells[name][0])
+        return function(self.old.cells[source[0]][0]) != "sky130_fd_sc_hd__conb"
 
     def driver(self, net):
         return self.old.driver[net]
@@ -622,16 +652,6 @@ class Patch:
 # ----------------------------------------------------------------------------
 
 
-def routed_masters(path):
-    masters = {}
-    instance = re.compile(r"^\s*(sky130\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-    for master, name in instance.findall(pathlib.Path(path).read_text()):
-        masters[database_name(name)] = master
-    if not masters:
-        raise Failure(f"{path}: no instance")
-    return masters
-
-
 def main():
     parser = argparse.ArgumentParser(description="Changed cones of a revision as a layout patch")
     parser.add_argument("--old", required=True, help="netlist of the synthesized base")
@@ -654,45 +674,59 @@ def main():
         library = read_liberty(args.liberty)
         old = Netlist(args.old, library)
         new = Netlist(args.new, library)
-        routed = routed_masters(args.routed)
+        routed = Netlist(args.routed, library)
 
-        # Endpoints whose cone differs in structure, then those that differ in value
+        # Endpoints whose cone differs in structure between the two syntheses
         signatures = Signatures()
         old_shapes = signatures.of(old)
         new_shapes = signatures.of(new)
         old_endpoints = old.endpoints()
         new_endpoints = new.endpoints()
+        routed_endpoints = routed.endpoints()
         reshaped = [point for point, shape in new_shapes.items() if old_shapes.get(point) != shape]
-
-        simulation = Simulation(args.patterns, args.seed)
-        old_values = simulation.run(old)
-        new_values = simulation.run(new)
-        changed = {point: new_endpoints[point] for point in reshaped
-                   if point not in old_endpoints
-                   or old_values[old_endpoints[point]] != new_values[new_endpoints[point]]}
 
         removed = sorted(point for point in old_endpoints if point not in new_endpoints)
         if removed:
             raise Failure(f"endpoints removed: {', '.join(f'{n}/{p}' for n, p in removed[:10])}")
+
+        # Of those, the ones whose value differs from the routed database's.
+        # The database is simulated itself, since repair rebuilt cones there
+        # and left some synthesized names on cells of another function.
+        simulation = Simulation(args.patterns, args.seed)
+        routed_values = simulation.run(routed)
+        new_values = simulation.run(new)
+
+        # A cone that reads a new register or port has changed, even where no
+        # pattern showed it.
+        added = {("register", name, pin) for name, (_, pins) in new.cells.items()
+                 if name not in old.cells for pin in pins}
+        added |= {("port", name) for name in new.inputs if name not in old.inputs}
+        changed = {}
+        for point in reshaped:
+            if point not in old_endpoints:
+                changed[point] = new_endpoints[point]
+                continue
+            if point not in routed_endpoints:
+                raise Failure(f"endpoint {point[0]}/{point[1]} is not in the routed netlist")
+            if routed_values[routed_endpoints[point]] != new_values[new_endpoints[point]] \
+                    or (added and support(new, new_endpoints[point]) & added):
+                changed[point] = new_endpoints[point]
+
         new_registers = sorted({name for name, _ in changed if name != "port" and name not in old.cells})
         retyped = sorted({name for name, _ in changed if name != "port" and name in old.cells
                           and function(old.cells[name][0]) != function(new.cells[name][0])})
         if retyped:
             raise Failure(f"registers of another type: {', '.join(retyped[:10])}")
-        missing = sorted({name for name, _ in changed if name != "port" and name not in new_registers
-                          and name not in routed})
-        if missing:
-            raise Failure(f"endpoints not in the routed netlist: {', '.join(missing[:10])}")
 
-        existing = Existing(old, old_values, routed, args.patterns, args.entropy)
+        existing = Existing(routed, routed_values, args.patterns, args.entropy)
         patch = Patch(new, new_values, existing, args.revision, simulation.mask)
         text = patch.write(changed, new_registers)
 
-        # Old cells that feed nothing any more
-        kept = [net for point, net in old_endpoints.items() if point not in changed]
-        reused = [net for name in patch.reused for _, net in old.outputs_of(name)]
-        live = cone(old, kept + reused)
-        dead = cone(old, [old_endpoints[point] for point in changed if point in old_endpoints]) - live
+        # Cells of the database that feed nothing any more
+        kept = [net for point, net in routed_endpoints.items() if point not in changed]
+        reused = [net for name in patch.reused for _, net in routed.outputs_of(name)]
+        live = cone(routed, kept + reused)
+        dead = cone(routed, [routed_endpoints[point] for point in changed if point in routed_endpoints]) - live
     except Failure as failure:
         print(f"eco_cones: FAIL {failure}", file=sys.stderr)
         return 1
