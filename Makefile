@@ -458,3 +458,17 @@ eco-changes:
 
 test-eco-changes:
 	python3 -m unittest discover -s tests -p 'test_eco_changes.py'
+
+# Equivalence of a revision in two steps: its synthesis against its RTL, as
+# for the base, then the layout change against that synthesis. Run with BUILD
+# set to the revision's folder.
+ECO_EQUIV_NETLIST ?= $(LAYOUT_DIR)/8_final.v
+
+.PHONY: eco-equiv
+
+eco-equiv:
+	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_DIR)/synth.v
+	$(EQUIV_NETLIST_RUN) --top $(DESIGN_TOP) --golden $(SYNTH_DIR)/synth.v --netlist $(ECO_EQUIV_NETLIST) \
+	  --run $(EQUIV_DIR)/$(basename $(notdir $(ECO_EQUIV_NETLIST)))_netlist --liberty $(SLOW_LIB) $(SRAM_LIBS) \
+	  --clock $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) --remove-port $(EQUIV_OUTPUTS) \
+	  --threads $(THREADS) --budget $(EQUIV_BUDGET)

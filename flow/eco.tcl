@@ -390,12 +390,44 @@ foreach name $eco_new {
   }
 }
 
-# Each new cell goes to the mean of the cells that share its nets, new ones
-# by their last spot. Wide nets pull nowhere, and a register is pulled by its
+# A new register of an existing bus (sticky[6] beside sticky[0] to sticky[5])
+# goes where its siblings are, since the layout already found their place
+# between the ends of their paths.
+proc stem {name} {
+  return [regsub {\\\[[0-9]+\\\].*$} $name ""]
+}
+
+set siblings [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]] && [is_flop $inst]} {
+    dict lappend siblings [stem [$inst getName]] [center $inst]
+  }
+}
+
+set spot   [dict create]
+set anchor [dict create]
+foreach inst $new_insts {
+  set key [stem [$inst getName]]
+  if {[is_sequential $inst] && $key ne [$inst getName] && [dict exists $siblings $key]} {
+    set xs 0
+    set ys 0
+    set places [dict get $siblings $key]
+    foreach place $places {
+      set xs [expr {$xs + [lindex $place 0]}]
+      set ys [expr {$ys + [lindex $place 1]}]
+    }
+    dict set spot [$inst getName] [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
+    dict set anchor [$inst getName] 1
+  }
+}
+
+# Each other new cell goes to the mean of the pins that share its nets, new
+# cells by their last spot, so that a chain of new cells spreads evenly
+# between its ends. Wide nets pull nowhere, and a register is pulled by its
 # data alone, not by its clock, reset or scan pins.
-set spot [dict create]
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $anchor [$inst getName]]} continue
     set xs 0
     set ys 0
     set count 0
@@ -729,7 +761,7 @@ foreach name [dict keys $free] {
 puts "eco: repair may change [dict size $free] cells on [dict size $open_nets] nets"
 
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 foreach inst $held {
   $inst setDoNotTouch 0
