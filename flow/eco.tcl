@@ -423,8 +423,9 @@ foreach inst $new_insts {
 
 # Each other new cell goes to the mean of the pins that share its nets, new
 # cells by their last spot, so that a chain of new cells spreads evenly
-# between its ends. Wide nets pull nowhere, and a register is pulled by its
-# data alone, not by its clock, reset or scan pins.
+# between its ends. Wide nets pull nowhere. A register is pulled by its data
+# input alone: the logic in front of it holds the tighter path, as a write
+# decode does, and its output has the whole cycle to travel.
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_insts {
     if {[dict exists $anchor [$inst getName]]} continue
@@ -435,7 +436,7 @@ for {set round 0} {$round < 40} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-      if {$register && [[$iterm getMTerm] getName] ni {D Q Q_N}} continue
+      if {$register && [[$iterm getMTerm] getName] ne "D"} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
@@ -760,8 +761,49 @@ foreach name [dict keys $free] {
 }
 puts "eco: repair may change [dict size $free] cells on [dict size $open_nets] nets"
 
+# Registers that no new or freed cell reaches are taken out of the repair,
+# since repair works from the worst end and would stop at a held path. The
+# reached registers are found forward through the logic from the free cells.
+set reached [dict create]
+set front [dict keys $free]
+set seen [dict create]
+while {[llength $front] > 0} {
+  set next {}
+  foreach name $front {
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [loads_of [$iterm getNet]] {
+        set target [$load getInst]
+        if {[is_sequential $target] || [[$target getMaster] isBlock]} {
+          dict set reached [$target getName] 1
+        } else {
+          lappend next [$target getName]
+        }
+      }
+    }
+  }
+  set front $next
+}
+set unreached {}
+foreach cell [get_cells *] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [is_sequential $inst] && ![dict exists $reached [$inst getName]]} {
+    lappend unreached $cell
+  }
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_false_path -to $unreached
+}
+puts "eco: repair looks at [dict size $reached] registers and macros, [llength $unreached] registers left out"
+
+# The placement estimate fell up to 1.3 ns short of the routed delay on long
+# paths of the new logic, so repair keeps a wide margin there.
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 1.0
 repair_timing -hold -hold_margin 0.05
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -845,6 +887,106 @@ foreach name [dict keys $eco_touched] {
 puts "eco: wires of $rerouted touched nets removed"
 
 global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Global routes show the detours that the placement estimate missed. Repair
+# takes one more round on them, with the same cells free and the same
+# registers left out, before the detailed route.
+estimate_parasitics -global_routing
+report_slack routed
+
+# Cells that repair may touch, with their nets
+set open_cells [dict create]
+set held_names [dict create]
+foreach inst $held {
+  dict set held_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $held_names [$inst getName]] || [$inst isDoNotTouch]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set open_cells [$inst getName] [list [master_of $inst] [$inst getLocation] [$inst getId] $nets]
+}
+
+global_route -start_incremental
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![dict exists $free $name]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Nets of cells that this round added, changed or took out lose their wires.
+set rewire [dict create]
+set changed 0
+dict for {name entry} $open_cells {
+  lassign $entry master location id nets
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $id == [$inst getId] && $master eq [master_of $inst] && $location eq [$inst getLocation]} continue
+  incr changed
+  foreach net $nets {
+    dict set rewire $net 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $open_cells $name] || [dict exists $held_names $name] || [$inst isDoNotTouch]} continue
+  if {[dict exists $status $name] && [lindex [dict get $status $name] 3] == [$inst getId]} continue
+  if {[dict exists $status $name]} {
+    $inst rename ${name}_$::env(ECO_REVISION)
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set rewire [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name [dict keys $rewire] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack final
+puts "eco: second round changed $changed cells"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
 
 detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
 
