@@ -516,9 +516,10 @@ def new_name(name, revision, letter):
 class Patch:
     """Creates what the new cones need and takes the rest from the database."""
 
-    def __init__(self, new, values, existing, revision, mask):
+    def __init__(self, new, values, existing, revision, mask, check):
         self.new = new
         self.values = values
+        self.check_new, self.check_old = check
         self.existing = existing
         self.revision = revision
         self.lines = []
@@ -528,6 +529,11 @@ class Patch:
         self.ties = 0
         self.inverters = 0
         self.mask = mask
+        self.check_mask = mask
+
+    def confirmed(self, net, old_net, flip):
+        """A pair of equal value is taken only if patterns of another seed agree."""
+        return self.check_new[net] ^ flip == self.check_old[old_net]
 
     def reference(self, old_net):
         source = self.existing.driver(old_net)
@@ -561,7 +567,7 @@ class Patch:
             return self.sources[net]
 
         old_net = self.existing.by_value.get(self.values[net])
-        if old_net is not None:
+        if old_net is not None and self.confirmed(net, old_net, 0):
             self.sources[net] = self.reference(old_net)
             return self.sources[net]
         if function(master) == "sky130_fd_sc_hd__conb":
@@ -569,7 +575,7 @@ class Patch:
 
         # An old net of the opposite value takes one inverter in place of a cone.
         old_net = self.existing.by_value.get(self.values[net] ^ self.mask)
-        if old_net is not None:
+        if old_net is not None and self.confirmed(net, old_net, self.check_mask):
             self.inverters += 1
             name = new_name(f"{name}_{pin}", self.revision, "inv")
             variable = f"inverter{self.inverters}"
@@ -661,8 +667,8 @@ def main():
     parser.add_argument("--revision", required=True, help="prefix of created names")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--patterns", type=int, default=4096)
-    parser.add_argument("--entropy", type=int, default=16,
+    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--entropy", type=int, default=32,
                         help="least count of ones and of zeros for an old net to be taken by value")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -718,8 +724,13 @@ def main():
         if retyped:
             raise Failure(f"registers of another type: {', '.join(retyped[:10])}")
 
+        # Nets are paired by the values of one seed and confirmed by another,
+        # since two different functions can agree on every pattern of one.
+        check = Simulation(args.patterns, args.seed + 1)
+        check_values = (check.run(new), check.run(routed))
         existing = Existing(routed, routed_values, args.patterns, args.entropy)
-        patch = Patch(new, new_values, existing, args.revision, simulation.mask)
+        patch = Patch(new, new_values, existing, args.revision, simulation.mask, check_values)
+        patch.check_mask = check.mask
         text = patch.write(changed, new_registers)
 
         # Cells of the database that feed nothing any more
