@@ -417,8 +417,13 @@ ECO_LIMIT     ?= 300
 
 .PHONY: eco eco-revision eco-stages eco-changes test-eco-changes
 
+ECO_LAYOUT_DIR = $(ECO_BUILD)/$(DESIGN_TOP)/layout
+
 eco: eco-revision
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco: no RTL in $(ECO_TREE)/rtl"; exit 1; }
 	$(MAKE) eco-stages BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" ECO_FROM_DIR=$(ECO_FROM_DIR)
+	$(MAKE) eco-equiv BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) scan-shift BUILD=$(ECO_BUILD) SCAN_NETLIST=$(ECO_LAYOUT_DIR)/8_final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt
 
 eco-revision:
 	python3 scripts/make_revision.py --rev $(REV) --out $(ECO_TREE)

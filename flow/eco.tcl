@@ -892,9 +892,9 @@ global_route -end_incremental
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Global routes show the detours that the placement estimate missed. Repair
-# takes one more round on them, with the same cells free and the same
-# registers left out, before the detailed route.
+# Global routes show the detours and slews that the placement estimate
+# missed. Repair takes one more round on them, with the same cells free and
+# the same registers left out, before the detailed route.
 estimate_parasitics -global_routing
 report_slack routed
 
@@ -928,6 +928,7 @@ foreach name $locked {
     $inst setPlacementStatus LOCKED
   }
 }
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 foreach inst $held {
