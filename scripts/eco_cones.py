@@ -7,6 +7,7 @@ import argparse
 import pathlib
 import random
 import re
+import subprocess
 import sys
 
 CONSTANT = re.compile(r"^\d*'[bB]([01])$")
@@ -452,6 +453,182 @@ def cone(netlist, nets):
 
 
 # ----------------------------------------------------------------------------
+# Proof of a pair of nets
+# ----------------------------------------------------------------------------
+
+
+def parse_function(text):
+    """Liberty function as a nested tuple: ('not', x), ('and', a, b), ..."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!&|^()*+']", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def expression():
+        left = xor_term()
+        while peek() in ("|", "+"):
+            take()
+            left = ("or", left, xor_term())
+        return left
+
+    def xor_term():
+        left = term()
+        while peek() == "^":
+            take()
+            left = ("xor", left, term())
+        return left
+
+    def term():
+        left = factor()
+        while peek() in ("&", "*"):
+            take()
+            left = ("and", left, factor())
+        return left
+
+    def factor():
+        token = take()
+        if token == "!":
+            return ("not", factor())
+        if token == "(":
+            inner = expression()
+            take()
+            return inner
+        if token in ("0", "1"):
+            return ("const", token == "1")
+        return ("pin", token)
+
+    tree = expression()
+    if position != len(tokens):
+        raise Failure(f"function {text} is not read")
+    return tree
+
+
+class Prover:
+    """Proves a new net equal to a database net, or to its complement, with an
+    SMT solver over the cones of both back to their common start points."""
+
+    def __init__(self, new, routed, solver="z3", limit=20):
+        self.netlists = {"n": new, "o": routed}
+        self.solver = solver
+        self.limit = limit
+        self.trees = {}
+        self.proved = 0
+        self.refuted = 0
+
+    def tree(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.trees:
+            self.trees[key] = parse_function(cell.functions[pin])
+        return self.trees[key]
+
+    def smt(self, tree, inputs):
+        kind = tree[0]
+        if kind == "pin":
+            return inputs[tree[1]]
+        if kind == "const":
+            return "true" if tree[1] else "false"
+        if kind == "not":
+            return f"(not {self.smt(tree[1], inputs)})"
+        return f"({kind} {self.smt(tree[1], inputs)} {self.smt(tree[2], inputs)})"
+
+    def cone(self, side, net, starts, defined):
+        """Gate outputs in the cone of a net; its start points go to starts."""
+        netlist = self.netlists[side]
+        stack = [net]
+        order = []
+        while stack:
+            current = stack.pop()
+            if (side, current) in defined:
+                continue
+            defined.add((side, current))
+            if current.startswith("CONST"):
+                continue
+            source = netlist.driver.get(current)
+            if source is None or source[0] == "port" or netlist.kind(source[0]).boundary:
+                key = ("undriven", current) if source is None else \
+                      ("port", current) if source[0] == "port" else ("register", source[0], source[1])
+                starts.add(key)
+                continue
+            order.append(current)
+            stack.extend(input_net for _, input_net in netlist.inputs_of(source[0]))
+        return order
+
+    def name(self, side, net):
+        netlist = self.netlists[side]
+        if net.startswith("CONST"):
+            return "true" if net == "CONST1" else "false"
+        source = netlist.driver.get(net)
+        if source is None:
+            return "|s undriven " + net.replace("|", "/") + "|"
+        if source[0] == "port":
+            return "|s port " + net.replace("|", "/") + "|"
+        if netlist.kind(source[0]).boundary:
+            return "|s register " + source[0].replace("|", "/") + " " + source[1] + "|"
+        return f"|{side} " + net.replace("|", "/") + "|"
+
+    def equal(self, new_net, old_net, flip):
+        starts = set()
+        defined = set()
+        lines = ["(set-logic QF_UF)"]
+        bodies = []
+        for side, net in (("n", new_net), ("o", old_net)):
+            netlist = self.netlists[side]
+            order = self.cone(side, net, starts, defined)
+            members = set(order)
+            done = set()
+
+            # Definitions with their inputs first
+            pending = list(reversed(order))
+            while pending:
+                current = pending.pop()
+                if current in done:
+                    continue
+                name, pin = netlist.driver[current]
+                inputs = netlist.inputs_of(name)
+                waiting = [input_net for _, input_net in inputs if input_net in members and input_net not in done]
+                if waiting:
+                    pending.append(current)
+                    pending.extend(waiting)
+                    continue
+                cell = netlist.kind(name)
+                values = {base_pin(input_pin): self.name(side, input_net) for input_pin, input_net in inputs}
+                bodies.append(f"(define-fun {self.name(side, current)} () Bool {self.smt(self.tree(cell, base_pin(pin)), values)})")
+                done.add(current)
+        declared = set()
+        for key in sorted(starts, key=str):
+            text = "|s " + " ".join(part.replace("|", "/") for part in key) + "|"
+            if text not in declared:
+                declared.add(text)
+                lines.append(f"(declare-const {text} Bool)")
+        lines += bodies
+        left = self.name("n", new_net)
+        right = self.name("o", old_net)
+        if flip:
+            right = f"(not {right})"
+        lines.append(f"(assert (not (= {left} {right})))")
+        lines.append("(check-sat)")
+        try:
+            result = subprocess.run([self.solver, "-in", f"-T:{self.limit}"], input="\n".join(lines),
+                                    capture_output=True, text=True, timeout=self.limit + 10)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Failure(f"the solver did not run: {error}")
+        answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+        if answer == "unsat":
+            self.proved += 1
+            return True
+        if answer not in ("sat", "unknown", "timeout"):
+            raise Failure(f"the solver answered '{result.stdout.strip()[:200]}' {result.stderr.strip()[:200]}")
+        self.refuted += 1
+        return False
+
+
+# ----------------------------------------------------------------------------
 # Existing nets
 # ----------------------------------------------------------------------------
 
@@ -532,8 +709,11 @@ class Patch:
         self.check_mask = mask
 
     def confirmed(self, net, old_net, flip):
-        """A pair of equal value is taken only if patterns of another seed agree."""
-        return self.check_new[net] ^ flip == self.check_old[old_net]
+        """A pair of equal value is taken only if patterns of another seed agree
+        and the solver proves it."""
+        if self.check_new[net] ^ flip != self.check_old[old_net]:
+            return False
+        return self.prover.equal(net, old_net, flip != 0)
 
     def reference(self, old_net):
         source = self.existing.driver(old_net)
@@ -731,6 +911,7 @@ def main():
         existing = Existing(routed, routed_values, args.patterns, args.entropy)
         patch = Patch(new, new_values, existing, args.revision, simulation.mask, check_values)
         patch.check_mask = check.mask
+        patch.prover = Prover(new, routed)
         text = patch.write(changed, new_registers)
 
         # Cells of the database that feed nothing any more
@@ -759,6 +940,8 @@ def main():
         f"cells created       {len([name for name in patch.created if name not in registers]) + patch.ties + patch.inverters}",
         f"cells reused        {len(patch.reused)}",
         f"cells left dead     {len(dead)}",
+        f"pairs proved        {patch.prover.proved}",
+        f"pairs refuted       {patch.prover.refuted}",
     ]
     report = summary + ["", "# changed endpoints"]
     report += [f"{name}/{pin}" if name != "port" else f"port {pin}" for name, pin in sorted(changed)]
