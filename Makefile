@@ -563,3 +563,76 @@ check-pin-order:
 
 test-handoff-checks:
 	python3 -m unittest discover -s tests -p 'test_check_abstract.py'
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+# A revision's RTL is laid onto the routed database of the revision before
+# it (eco1 onto the base, eco2 onto eco1), in a build folder of its own.
+ECO_FROM      ?= $(if $(filter eco2,$(REV)),eco1,base)
+ECO_TREE      ?= $(REV_DIR)
+ECO_RTL_FILES  = $(sort $(wildcard $(ECO_TREE)/rtl/*.sv))
+ECO_BUILD     ?= $(BUILD)/$(REV)
+ECO_FROM_DIR  ?= $(if $(filter base,$(ECO_FROM)),$(BUILD),$(BUILD)/$(ECO_FROM))/$(DESIGN_TOP)
+ECO_LIMIT     ?= 300
+
+.PHONY: eco eco-stages eco-changes test-eco-changes
+
+ECO_LAYOUT_DIR = $(ECO_BUILD)/$(DESIGN_TOP)/layout
+
+eco: revision
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco: no RTL in $(ECO_TREE)/rtl"; exit 1; }
+	$(MAKE) eco-stages BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" ECO_FROM_DIR=$(ECO_FROM_DIR)
+	$(MAKE) eco-equiv BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) scan-shift BUILD=$(ECO_BUILD) SCAN_NETLIST=$(ECO_LAYOUT_DIR)/8_final.v SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt
+
+# Synthesis of the revision, its patch against the routed database before it,
+# the layout change and the final views. Run with BUILD set to the
+# revision's folder, as the eco target does.
+eco-stages: synth
+	@mkdir -p $(LAYOUT_DIR)
+	@$(STAMP) $(B)/stamps/eco_patch.stamp \
+	  --inputs $(B)/stamps/synth.stamp scripts/eco_cones.py $(ECO_FROM_DIR)/synth/synth.v $(ECO_FROM_DIR)/layout/8_final.v \
+	  --settings $(STAGE_SETTINGS) REV=$(REV) \
+	  -- python3 scripts/eco_cones.py --old $(ECO_FROM_DIR)/synth/synth.v --new $(SYNTH_DIR)/synth.v \
+	       --routed $(ECO_FROM_DIR)/layout/8_final.v --liberty $(SLOW_LIB) $(SRAM_LIBS) --revision $(REV) \
+	       --patch $(LAYOUT_DIR)/eco_patch.tcl --report $(LAYOUT_DIR)/eco_cones.rpt
+	@$(STAMP) $(B)/stamps/eco.stamp \
+	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl \
+	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) constraints/margins.sdc \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) \
+	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
+	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
+	@$(STAMP) $(B)/stamps/finish.stamp \
+	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
+	  --settings $(STAGE_SETTINGS) \
+	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
+	$(MAKE) -o finish gds routed-timing check-route picture
+	$(MAKE) eco-changes
+
+# Existing cells that the change moved or resized, against the limit
+ECO_BASE_DEF       ?= $(ECO_FROM_DIR)/layout/8_final.def
+ECO_DEF            ?= $(LAYOUT_DIR)/8_final.def
+ECO_CHANGES_REPORT ?= $(LAYOUT_DIR)/eco_changes.rpt
+
+eco-changes:
+	python3 scripts/eco_changes.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
+	  --limit $(ECO_LIMIT) --report $(ECO_CHANGES_REPORT)
+
+test-eco-changes:
+	python3 -m unittest discover -s tests -p 'test_eco_changes.py'
+
+# Equivalence of a revision in two steps: its synthesis against its RTL, as
+# for the base, then the layout change against that synthesis. Run with BUILD
+# set to the revision's folder.
+ECO_EQUIV_NETLIST ?= $(LAYOUT_DIR)/8_final.v
+
+.PHONY: eco-equiv
+
+eco-equiv:
+	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_DIR)/synth.v
+	$(EQUIV_NETLIST_RUN) --top $(DESIGN_TOP) --golden $(SYNTH_DIR)/synth.v --netlist $(ECO_EQUIV_NETLIST) \
+	  --run $(EQUIV_DIR)/$(basename $(notdir $(ECO_EQUIV_NETLIST)))_netlist --liberty $(SLOW_LIB) $(SRAM_LIBS) \
+	  --clock $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) --remove-port $(EQUIV_OUTPUTS) \
+	  --threads $(THREADS) --budget $(EQUIV_BUDGET)
