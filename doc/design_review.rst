@@ -8,9 +8,9 @@ Ilminster-CORR design review
 
 Both reviews read the plan against the requirements before design work.
 Table 1 lists each failing case they showed, one case that the testbench
-found while the design was built (T1) and one path that the block's tests
-cannot reach (U1), each with its severity, the fix and the test or run that
-covers it.
+found while the design was built (T1), one path that the block's tests
+cannot reach (U1) and two provisions that the signed-off layout missed (L1,
+L2), each with its severity, the fix and the test or run that covers it.
 
 The testbench runs test=workload, reset_core, reset_reg, blank_gain,
 time_marks, overflow, epoch, load_slot and bypass_code0 all pass on commit
@@ -184,3 +184,27 @@ recorded in the run records.
        dump take the bypass, and checks every write against the model.
      - psum_pipeline_tb, which fails with the match held at 0 and with the
        selects swapped (``make test-psum-unit``)
+   * - L1
+     - The routed layout of commit ab21cff kept 61.3%, 65.8% and 67.8% of
+       placement density within 50 um of the partial-sum pipelines and the
+       capture unit, over the 60% that section 10 of the specification keeps
+       for the ECOs, and the spare sinks on the clock leaves by the capture
+       unit were not counted.
+     - medium
+     - Cells within 50 um of each add loop and of the blanking logic are
+       padded from the first timing-driven placement on, and the spare sinks
+       on the ungated clk_core leaves by the blanking logic are counted at the
+       typical corner.
+     - ``make eco-density``, which fails on a dense site, a used-up leaf and
+       an unparsed line (``make test-checks``); run SO4
+   * - L2
+     - The clock tree of commit ab21cff inserted 4.32 ns at ss on clk_core,
+       45% of the period, through 19 levels, and the block drew 225 mW
+       against an estimate near 115 mW.
+     - low
+     - None in the layout. The skew bound that pads every branch to the
+       tap accumulators' depth was relaxed, but the shorter trees broke the
+       150 ps clock-pin slew at the typical corner, and a trunk built by hand
+       left the gated branches late. The stock tree stays, and the
+       specification states the measured tree and power by group.
+     - run 007
