@@ -991,6 +991,64 @@ puts "eco: second round changed $changed cells"
 
 detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
 
+# ----------------------------------------------------------------------------
+# Setup on extracted wires
+# ----------------------------------------------------------------------------
+
+# The global-route estimate can still fall short of the routed delay on the
+# long nets of the change. Where extracted wires show a miss at ss, repair
+# sizes the cells of the failing paths alone, those cells are legalized with
+# all others locked, and their nets are routed again. The ECO margin on the
+# partial-sum loop has served its purpose once the change is in, so it is
+# taken off here.
+set_mode func
+unset_path_exceptions -to [get_pins {u_partial_sum.u_pipeline_*.ps_wdata_*/D}]
+extract_parasitics -ext_model_file $::env(RCX_RULES_MAX) -for_timing
+report_slack routed
+set routed_setup [worst_slack -max -scene [get_scenes func_ss_100C_1v60]]
+# The stage's own extraction read up to 50 ps better than the routed timing
+# after fill, so repair aims 0.15 ns inside the period.
+if {$routed_setup < 0.15} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [master_of $inst] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.15 -few_cells
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [master_of $inst]} {
+      lappend touched $inst
+    } elseif {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set rewire [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rewire [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rewire {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
+  puts "eco: routed setup [format %.3f $routed_setup] ns, [llength $touched] cells sized or added on failing paths"
+}
+
 # Rerouted long nets can break antenna rules again.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/antenna_$round.rpt]
