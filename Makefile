@@ -252,9 +252,9 @@ ci:
 # the release runs are made with SIGNOFF_MODE=--release after a recorded one.
 SIGNOFF_MODE ?= --record
 
-.PHONY: signoff-base
+.PHONY: signoff-base signoff-eco1 signoff-eco2
 
-signoff: signoff-base
+signoff: signoff-base signoff-eco1 signoff-eco2
 
 signoff-base: layout check-route xcheck
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v
@@ -263,6 +263,17 @@ signoff-base: layout check-route xcheck
 	$(MAKE) -s eco-density
 	$(MAKE) -s psum-unit
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
+
+# An ECO revision is laid onto the routed database of the one before it, and
+# its own checks run on its patched sources and routed netlist.
+signoff-eco1 signoff-eco2: signoff-%:
+	$(MAKE) eco REV=$*
+	$(MAKE) -s frozen-except-check REV=$*
+	$(MAKE) -s xcheck BUILD=$(BUILD)/$* RTL_FILES="$$(ls $(BUILD)/rev/$*/rtl/*.sv | tr '\n' ' ')"
+	$(MAKE) -s skew BUILD=$(BUILD)/$* SKEW_STAGE=8_final
+	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
+	  UTILIZATION_PLAN=$(LAYOUT_DIR)/floorplan_plan.tcl
+	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
@@ -622,6 +633,22 @@ eco-changes:
 
 test-eco-changes:
 	python3 -m unittest discover -s tests -p 'test_eco_changes.py'
+
+# The frozen table that each revision's sign-off configuration includes names
+# the start cells that its change removes or moves and its new flops. It is
+# committed, so that sign-off holds the change to exactly these cells, and
+# frozen-except-check fails where the layout no longer matches it.
+FROZEN_TABLE = signoff/$(DESIGN_TOP)_$(REV)_frozen.toml
+FROZEN_START = $(if $(filter eco2,$(REV)),$(BUILD)/eco1/$(DESIGN_TOP),$(BUILD)/$(DESIGN_TOP))/layout/8_final.def
+FROZEN_FINAL = $(BUILD)/$(REV)/$(DESIGN_TOP)/layout/8_final.def
+
+.PHONY: frozen-except frozen-except-check
+
+frozen-except:
+	python3 scripts/frozen_except.py --start $(FROZEN_START) --final $(FROZEN_FINAL) --revision $(REV) --out $(FROZEN_TABLE)
+
+frozen-except-check:
+	python3 scripts/frozen_except.py --check --start $(FROZEN_START) --final $(FROZEN_FINAL) --revision $(REV) --out $(FROZEN_TABLE)
 
 # Equivalence of a revision in two steps: its synthesis against its RTL, as
 # for the base, then the layout change against that synthesis. Run with BUILD

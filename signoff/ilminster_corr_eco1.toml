@@ -1,32 +1,19 @@
 # ----------------------------------------------------------------------------
-# ilminster_corr_eco1.toml : function sign-off of revision eco1
+# ilminster_corr_eco1.toml : sign-off configuration of the eco1 revision
 # ----------------------------------------------------------------------------
 
-# The sources are the revision tree that make revision REV=eco1 builds.
-include = ["signoff/ilminster_corr.limits.toml"]
+# The sources are the revision tree that make revision REV=eco1 builds, and
+# the layout is the base revision's routed database with the change laid on.
+include = ["signoff/ilminster_corr.limits.toml", "signoff/power_sources.toml", "signoff/block.toml",
+           "signoff/ilminster_corr_eco1_frozen.toml"]
 design  = "build/rev/eco1/design.json"
 name    = "ilminster_corr-eco1"
 
 # ----------------------------------------------------------------------------
-# Macros
+# Files
 # ----------------------------------------------------------------------------
 
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/ilminster_corr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/rev/eco1/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/ilminster_corr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["build/rev/eco1/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the eight scan chains are stitched after placement, so synthesis and the RTL have no chain"
+[files]
+synth = "build/eco1/ilminster_corr/synth/synth.v"
+def   = "build/eco1/ilminster_corr/layout/8_final.def"
+gds   = "build/eco1/ilminster_corr/layout/8_final.gds"
