@@ -22,4 +22,6 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 005   7492ad8   14       sign-off       0         0         pass        0         0      n/a          SO2: clocks (tt clock slew 272 ps)
 006   ab21cff   14       sign-off       0         0         +0.094      0         0      1,174,580    SO3: SIGNOFF PASS, setup +0.362
 007   b954b34   14       routed timing  0         0         +0.086 ff   0         0      n/a          clock trees at 0.40 ns fail tt clock slew
+008   6d612a0   14       sign-off       0         0         +0.096      0         0      1,165,231    SO4: SIGNOFF PASS, ECO room kept
+008   0541c58   14       sign-off       0         0         +0.096      0         0      1,165,231    SO5: make signoff from a clone, PASS
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
