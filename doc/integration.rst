@@ -190,7 +190,7 @@ analysis. The grid itself is built by ``flow/pdn.tcl``.
 Static IR drop inside the block is limited to 3% (54 mV) on each rail,
 counted from these feed points. The drop of the chip's grid up to the strap
 ends comes on top and belongs to the chip's own budget. Table 5 gives the
-measured figures of the sign-off run SO3 (run 006, commit ab21cff) on the
+measured figures of the sign-off run SO5 (run 008, commit 0541c58) on the
 workload at the typical corner.
 
 .. list-table:: Table 5. Power and IR drop
@@ -201,13 +201,13 @@ workload at the typical corner.
      - Measured
      - Limit
    * - Power, workload, typical corner
-     - 225 mW
+     - 221 mW
      -
    * - Current per rail at 1.8 V
-     - 125 mA
+     - 123 mA
      -
    * - Worst static drop, VPWR and VGND
-     - 9.4 mV (0.52%)
+     - 9.2 mV (0.51%)
      - 54 mV (3%)
 
 Both figures count each SRAM at 5 mW from its typical view, so they are
@@ -220,11 +220,11 @@ estimates.
 trees are built inside the block and are propagated in the hand-off
 constraints. Table 6 gives the insertion delay from the clock pin to the
 19,443 register and 11 SRAM clock pins of clk_core and the 142 registers of
-clk_reg, measured by the skew check on the routed base layout of commit
-9cfa5df (``make skew SKEW_STAGE=8_final`` for ss and ff). The tt row comes
-from the same check run at tt_025C_1v80 with the hand-off tt parasitics,
-for which the project sets no limit. Means are over the registers, skew is
-the latest less the earliest arrival.
+clk_reg, measured by the skew check on the routed base layout of run SO5
+(``make skew SKEW_STAGE=8_final``, commit 0541c58). The check times ss and
+ff only; the typical corner was not measured on this layout. Means are over
+the registers, skew is the latest less the earliest arrival over registers
+and SRAM pins.
 
 .. list-table:: Table 6. Insertion delay and skew
    :header-rows: 1
@@ -238,43 +238,31 @@ the latest less the earliest arrival.
      - Skew
    * - clk_core
      - ss_100C_1v60
-     - 4.060 ns
-     - 4.146 ns
-     - 4.322 ns
-     - 0.262 ns
-   * - clk_core
-     - tt_025C_1v80
-     - 2.188 ns
-     - 2.249 ns
-     - 2.346 ns
-     - 0.159 ns
+     - 4.362 ns
+     - 4.453 ns
+     - 4.623 ns
+     - 0.261 ns
    * - clk_core
      - ff_n40C_1v95
-     - 1.430 ns
-     - 1.488 ns
-     - 1.540 ns
-     - 0.110 ns
+     - 1.552 ns
+     - 1.601 ns
+     - 1.683 ns
+     - 0.131 ns
    * - clk_reg
      - ss_100C_1v60
-     - 1.141 ns
-     - 1.171 ns
-     - 1.190 ns
-     - 0.049 ns
-   * - clk_reg
-     - tt_025C_1v80
-     - 0.660 ns
-     - 0.683 ns
-     - 0.694 ns
-     - 0.033 ns
+     - 1.127 ns
+     - 1.152 ns
+     - 1.179 ns
+     - 0.052 ns
    * - clk_reg
      - ff_n40C_1v95
-     - 0.453 ns
-     - 0.471 ns
-     - 0.479 ns
-     - 0.026 ns
+     - 0.427 ns
+     - 0.442 ns
+     - 0.452 ns
+     - 0.025 ns
 
 The 84 clock gates of clk_core sit one level up the tree and arrive earlier
-(3.110 ns on average at ss). The chip must balance its own registers that
+(3.386 ns on average at ss). The chip must balance its own registers that
 exchange data with the block against the mean arrival of Table 6 at each
 corner. In shift mode both clocks come from the tester at 40 ns.
 

@@ -533,9 +533,10 @@ balanced with the flops that drive and capture them.
 The tree builder makes both trees from their ports with a skew bound of
 0.15 ns. It pads every branch to the depth of the tap accumulators, which
 sit behind two gates, so that depth and not the distance from the south pin
-sets the insertion delay. The routed clk_core tree has 19 levels and 2,119
-buffers and inserts 4.32 ns at ss and 1.54 ns at ff, with a skew of 0.26 ns
-over the flops and SRAM clock pins. A bound of 0.40 ns saves 1.1 ns of that
+sets the insertion delay. With the ECO room kept in placement (run 008), the
+routed clk_core tree has 20 levels and 2,333 buffers and inserts 4.62 ns at
+ss and 1.68 ns at ff, with a skew of 0.26 ns at ss over the flops and SRAM
+clock pins; before the room was kept it had 19 levels and inserted 4.32 ns. A bound of 0.40 ns saves 1.1 ns of that
 padding and 16% of the clock power, but its leaves broke sign-off's clock
 slew limit at the typical corner. A trunk built by hand along the band's
 spine was dropped, because the builder then balances each listed net on its
@@ -846,21 +847,21 @@ group.
 
    * - Group
      - Power
-   * - Clock network, 2,143 buffers and 84 gates
-     - 48 mW
-   * - Registers, 19,585
+   * - Clock network, 2,349 buffers and 84 gates
+     - 44 mW
+   * - Registers, 19,584
      - 67 mW
    * - Combinational logic
      - 8 mW
    * - SRAMs, Liberty power and 5 mW each
      - 101 mW
    * - Total
-     - 225 mW, 125 mA per rail at 1.8 V
+     - 221 mW, 123 mA per rail at 1.8 V
 
-The figures are the sign-off power of the routed layout of run 007's tree A,
-the tree in use. The first estimate of 115 mW gave logic and clock 60 mW,
-while they take 124 mW, and the registers alone take 67 mW, nearly all of it
-internal power. Registers and SRAMs draw three quarters of the total, so
+The figures are the sign-off power of the base layout of run SO5 (run 008),
+whose tree is the tree builder's, as in run 007's tree A. The first estimate
+of 115 mW gave logic and clock 60 mW, while they take 119 mW, and the
+registers alone take 67 mW, nearly all of it internal power. Registers and SRAMs draw three quarters of the total, so
 the clock tree can't bring it near the first estimate.
 
 Static IR drop must stay within 3%, 54 mV, on each of VPWR and VGND. The
@@ -870,8 +871,8 @@ the SRAMs and join their met4 supply pins. The block is fed at the ends of its
 met5 straps on the west and east edges, and the IR analysis applies its
 sources there with 5 mW per SRAM.
 
-The whole sign-off run of run 006 (commit ab21cff) measured the same 225 mW
-and a worst static drop of 9.4 mV, or 0.52%, on both rails.
+The whole sign-off run SO5 (run 008, commit 0541c58) measured a worst
+static drop of 9.2 mV, or 0.51%, on both rails.
 Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
 are estimates.
 
