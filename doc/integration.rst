@@ -382,5 +382,40 @@ Both revisions keep the same pins, outline, grid and clock trees. ECO 1 makes
 the partial-sum add saturate, which changes no port or register. ECO 2 makes
 CONTROL[11:8] a read-write blanking hold-off count and STATUS[8] a sticky
 write-1-to-clear blanking bit, both of which read 0 in base (Ilminster-CORR
-specification, section 10). This section will give the eco2 views' figures
-once that revision is signed off.
+specification, section 10, and the Ilminster-CORR interface specification).
+Firmware that writes CONTROL for the run bit alone sets the hold-off to 0 in
+eco2, which is the base behaviour.
+
+Table 10 gives the figures of the eco2 layout of run 009 beside the base
+layout of run 008, from the flow's routed timing.
+
+.. list-table:: Table 10. Base and eco2 layouts
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - base
+     - eco2
+   * - Worst setup, func, ss
+     - +0.342 ns
+     - +0.063 ns
+   * - Worst hold, func, ff
+     - +0.098 ns
+     - +0.098 ns
+   * - Worst setup, shift, ss
+     - +4.431 ns
+     - +3.677 ns
+   * - Flops and scan chain lengths
+     - 19,584, 8 x 2,448
+     - 19,593, 2,448 to 2,452
+   * - clk_core insertion at ss and ff
+     - 4.623 and 1.683 ns
+     - 4.654 and 1.688 ns (same tree, nine more sinks)
+   * - clk_core skew at ss and ff
+     - 0.261 and 0.131 ns
+     - 0.291 and 0.136 ns
+
+The eco2 views are written by ``make handoff HANDOFF_REV=eco2
+HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco
+REV=eco2``. Their timing models and netlists differ from base; the abstract,
+the pin order and the SRAM views are the same.

@@ -1,0 +1,91 @@
+.. ----------------------------------------------------------------------------
+.. 009-eco-layouts.rst : ECO 1 and ECO 2 laid onto the routed database
+.. ----------------------------------------------------------------------------
+
+Run 009: ECO 1 and ECO 2 on the routed database
+===============================================
+
+Both ECOs were laid onto the routed database by ``make eco`` in the working
+build, ECO 1 onto the base layout of run 008 and ECO 2 onto ECO 1's, with the
+flow files of commit d043488 and eight router threads. Each revision's RTL
+is the base RTL with its patches under eco/ (make revision), synthesized
+in a build folder of its own. The cone patch compares the revision's netlist
+with the routed netlist before it, creates only the cells whose function is
+new, and proves each pair of nets that it takes as equal before it uses it.
+The layout stage sweeps the dead gates, places the new cells with every
+existing cell locked, repairs only the paths of the new logic, reroutes the
+touched nets incrementally, repairs antennas, fills and writes the GDS.
+
+Results
+-------
+
+The following table compares the revisions. Slack comes from the flow's
+routed timing with extracted wires, and the cell counts from
+``scripts/eco_changes.py`` against the layout before each change.
+
+====================================  ===============  ===============  ===============
+Figure                                base             eco1             eco2
+====================================  ===============  ===============  ===============
+func ss worst setup / hold            +0.342 / +0.390  +0.342 / +0.390  +0.063 / +0.390
+func ff worst setup / hold            +2.317 / +0.098  +2.317 / +0.098  +2.323 / +0.098
+shift ss worst setup / hold           +4.431 / +0.423  +4.430 / +0.423  +3.677 / +0.423
+shift ff worst setup / hold           +7.747 / +0.098  +7.747 / +0.098  +7.499 / +0.098
+Partial-sum loop slack at ss          1.924 ns         0.747 ns         0.747 ns
+Router DRC, antenna, unrouted         0, 0, 0          0, 0, 0          0, 0, 0
+Existing cells moved + resized        n/a              14 + 18 = 32     12 + 38 = 50
+Cells added / removed, fill apart     n/a              881 / 194        1,002 / 388
+Endpoints changed, new registers      n/a              128, 0           159, 9
+Cone cells created / reused           n/a              406 / 157        387 / 100
+Equivalence, RTL to synthesis         pass             pass, 36 s       pass, 28 s
+Equivalence, synthesis to layout      n/a              pass, 11 s       pass, 10 s
+Scan shift, 8 chains                  19,584 flops     19,584 flops     19,593 flops
+Skew check, utilization               pass, 63.2%      pass, 63.4%      pass, 63.6%
+====================================  ===============  ===============  ===============
+
+ECO 1 uses 1.18 ns of the partial-sum loop's slack for its clamp and leaves
+0.747 ns. The clamp follows the adder that synthesis built afresh, so the
+patch carries about 400 cells rather than the specification's 80 gates, and
+the old adder goes as dead logic. ECO 2's worst setup path runs from the
+register port's run flop to the capture unit's sample counter, now gated by
+the hold-off, across the band (+0.063 ns); the register read select, the
+base's tightest family, is next at +0.091 ns. Its nine flops went into
+chains 2, 5 and 6, whose lengths are now 2,448 to 2,452.
+
+The frozen tables that the revisions' sign-off configurations include name
+218 start cells for eco1 and 419 for eco2 (removed as dead or moved by
+legalization) and eco2's nine new flops; ``make frozen-except-check`` shows
+that the layouts match them.
+
+What failed on the way
+----------------------
+
+- On the first trials the cone patch matched new nets to old ones by random
+  simulation alone. Pairs that agreed on two seeds were still different
+  functions, and ECO 2's netlist failed equivalence at 17 and then 10 points.
+  Each pair is now proved before the patch takes it.
+- The base layout's repair had reused cell names of the synthesized netlist
+  on cells of other functions (554 of them), so the patch matches against the
+  routed netlist itself.
+- ECO 2's register read path missed setup by 17 ps after detailed routing,
+  though the global-route round had left it +0.147 ns. The layout stage now
+  times the routed wires and, below 0.15 ns, sizes the cells of the failing
+  paths alone and reroutes their nets; on ECO 2 that touched 18 cells.
+- ``reset_path`` does not exist in the layout tool, and the stage stopped on
+  it once; the stage uses ``unset_path_exceptions`` to take the partial-sum
+  loop's layout margin off for that step.
+
+Not placed as planned
+---------------------
+
+ECO 2's new flops were placed at the mean of the cells they connect to. The
+four counter flops landed about 650 um east of the blank flag, where the
+sample path that they gate runs, and the field and the sticky bit by the
+register port. They therefore joined other clk_core leaves than the ones
+next to the blanking logic that ``make eco-density`` counts, and the room
+kept by the blanking logic was used only by the combinational part.
+
+Sign-off
+--------
+
+The sign-off command's whole run of eco2 and its partial run of eco1 are
+given below as they ended. eco1 has had no whole sign-off run.

@@ -13,69 +13,88 @@ synthesized cells and eleven SRAM macros, and is implemented flat as the level
 
 ![Routed layout](doc/images/layout.png)
 
-The picture (written by flow/picture.py from the routed GDS of commit ab21cff)
-shows group A's five SRAMs in the north row, group B's in the south row, the
-result buffer at the east end of the middle band, and the routed logic between
-them.
+The picture (written by flow/picture.py from the routed GDS of the base
+revision, commit 0541c58, run SO5) shows group A's five SRAMs in the north
+row, group B's in the south row, the result buffer at the east end of the
+middle band, and the routed logic between them.
 
 Targets and results
 -------------------
 
-The table compares the specification's targets with the measured figures. The
-sign-off figures come from the sign-off command's whole run SO3 (run 006) on
-the layout of commit ab21cff; the flow's own figures from the same layout.
+The table compares the specification's targets with the measured figures.
+The base revision's sign-off figures come from the sign-off command's whole
+run SO5 (`make signoff` from a clean clone at commit 0541c58, run 008), the
+flow's own figures from the same layout, and the eco2 figures from the layout
+that `make eco REV=eco2` built at commit 0e51cbf (run 009).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met in func and shift; worst +0.362 ns | SO3 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.094 ns | SO3 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst setup +2.971 ns in the flow's own timing | SO3 slack; flow, ab21cff |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO3 sdc, clocks, slack |
-| Utilization at the fixed outline | 54% | 54.0% at start, 59.8% placed | floorplan and utilization checks, ab21cff |
-| Static IR drop per rail | 3% | 0.52% (9.4 mV) at 225 mW | SO3 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | bench workload, 2d45e1a |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO3 size |
-| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 2.233 ns at ss | flow, ab21cff |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO3 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO3 mutants |
-| Cells moved or resized by each ECO | at most 300 | not started | |
+| Target | Specification | Base | Run | eco2 | Run |
+|---|---|---|---|---|---|
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO5 slack | met in the flow; worst +0.063 ns | 009, flow |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO5 slack | met in the flow; worst +0.098 ns | 009, flow |
+| Scan shift | 25 MHz (40 ns) | met; worst setup +4.576 ns | SO5 slack | met in the flow; +3.677 ns | 009, flow |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO5 sdc, clocks, slack | same constraints | 009 |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks, SO5 | same outline and pins | 009 |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO5 ir | not yet run | |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO5 bench | 4,987 cycles | eco2 bench, 9c12dce |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO5 size | 81,615 plus the change | 009 |
+| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow, SO5 layout | 0.747 ns left after ECO 1 | 009 |
+| ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density`, SO5 layout | | |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density`, SO5 layout | | |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO5 coverage | 99.1%, 98.4% (eco2 tree) | function run, 9c12dce |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 mutants | | |
+| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 50 (ECO 2) | 009 |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
 area at 54% starting utilization and 1.6:1. Figures that involve the SRAMs
 rest on the kit's typical-only view and are estimates, as are power and IR
-drop.
+drop. The locked limits' 166,000 cells are a ceiling at twice the planned
+size, because synthesis settings alone move the count by about half, and the
+size row still reports against the specification's planned 83,000.
 
 What is closed and what is open
 -------------------------------
 
-The design is signed off at the specification's targets in the base
-revision: SO3 ended SIGNOFF PASS, with 29 checks passed and frozen, rebuilt,
-levels, faults and record not applicable (runs 004 to 006 record the three
-whole runs and what failed on the way). No sign-off item is pending.
-The locked limits' 166,000 cells are a ceiling at twice the planned size,
-because synthesis settings alone move the count by about half, and the size
-row above still reports against the specification's planned 83,000.
-signoff/pending holds rows of the project's own for the ECO provisions
-below.
+Base revision: signed off. `make signoff` from a clean clone at commit
+0541c58 rebuilt the layout to GDS, passed every own check and ended its whole
+sign-off run SIGNOFF PASS (run 008, SO5). signoff/pending is empty. The own
+checks are the X check after reset, the scan shift through all eight chains
+of 2,448 flops, skew and insertion delay over every flop and SRAM clock pin
+(with the project's own limits, since the specification sets none), the
+utilization, floorplan and routed-design checks, the ECO room check and the
+partial-sum pipeline's unit testbench, which fires the same-address bypass
+that the block's own item order never reaches. The clock tree stays the tree
+builder's (run 007): trees with less insertion delay and clock power broke the
+sign-off command's 150 ps clock-pin slew at the typical corner.
 
-Own checks, which the sign-off command does not make, pass on the layout of
-ab21cff, but for the ECO density check below: the X check after reset, the
-scan shift through all eight chains of 2,448 flops, skew and insertion delay
-over every flop and SRAM clock pin (clk_core 0.262 ns and 4.32 ns at ss),
-utilization, the floorplan check and the routed-design gate. Their skew and
-insertion limits are the project's own, since the specification sets none.
+ECO revisions: laid on, not yet signed off. Both ECOs are patches under eco/
+with their specification, model and testbench runs, and `make eco` lays each
+onto the routed database of the revision before it. On the layouts of run
+009 both route clean, meet setup and hold in both modes at both corners in
+the flow's own timing, are proved equivalent to their patched RTL, pass the
+scan shift and X checks, and stay within 300 moved or resized cells. The
+sign-off command's whole run of eco2 is recorded in run 009 where it ended;
+eco1 has had no whole sign-off run. Release 1.0 is not made: the release runs
+of base and eco2 (`make signoff SIGNOFF_MODE=--release`) have not been run.
 
-Open: the two ECOs are not started. The ECO provision of 60% placement density
-within 50 um of the partial-sum pipelines and the capture unit is missed on
-the signed-off layout (61.3%, 65.8% and 67.8%, `make eco-density`), because
-the placement has no density screen over those sites yet; the spare room on
-the capture unit's leaf clock nets is not yet counted. Both stand in
-signoff/pending. Three mutants survive; each changes only clock-gate enables
-or a sample-buffer word that is always rewritten before it is read, which no
-test at the pins can show. The partial-sum bypass never fires in the chosen
-item order, so its path is not exercised. The equivalence check treats
-unknowns of the RTL as free (tools/README.rst says why).
+Known weaknesses, written down and not hidden:
+
+- ECO 2's nine flops sit where the logic they join lies (the counter about
+  650 um east of the blank flag, the field and sticky bit by the register
+  port), not in the room kept by the blanking logic, so they joined other
+  clk_core leaves than the ones that `make eco-density` counts.
+- Full resynthesis restructures the changed cones, so the ECO patches create
+  about 400 cells each against the specification's 80 and 50 gates, and
+  remove the old cones as dead logic.
+- Three mutants survive; each changes only clock-gate enables or a
+  sample-buffer word that is always rewritten before it is read. The
+  sign-off command's mutants cannot reach the partial-sum unit testbench,
+  which stands in for the bypass (`make test-psum-unit`).
+- The equivalence check treats unknowns of the RTL as free, and proves the
+  ECO netlists against their revision's synthesis, which is proved against
+  the RTL (tools/README.rst).
+- The partial-sum unit testbench models the base revision's wrapping add and
+  is not run on the eco1 and eco2 sources.
 
 Building and testing
 --------------------
@@ -85,21 +104,36 @@ The test command is
     make ci
 
 which runs the model's unit tests, the document build, the own checks' unit
-tests, the X check, the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the full-size flow through detailed routing with
-its gates and the early sign-off run, equivalence of the routed netlist with
-the RTL, and the scan shift, skew and utilization checks, and ends with a
-count of passed and failed steps. `make signoff` rebuilds the layout to GDS,
-runs the own checks and then the sign-off command whole. Other targets:
-`make flow`, `make layout` (GDS and pictures), `make function`, `make cases`
-(regenerates the test cases from the model).
+tests (floorplan, route, X, scan, skew, utilization, ECO room, ECO change
+count and frozen table, abstract and constraint checks), the X check, the
+partial-sum unit testbench in both simulators with its bypass mutants, the
+sign-off command's function checks (lock, design, bench, coverage, mutants),
+the function steps of both ECO revisions (each revision's own testbench run
+fails on the RTL before it, and the whole testbench passes on its patched
+sources), the full-size flow through detailed routing with its gates and the
+early sign-off run, equivalence of the routed netlist with the RTL, the scan
+shift, skew and utilization checks and the pin-order check, and ends with a
+count of passed and failed steps.
+
+`make signoff` rebuilds the base layout to GDS, runs the own checks and the
+base revision's whole sign-off run with --record, and then, for eco1 and
+eco2 in turn, lays the change onto the routed database before it, proves
+it equivalent, runs the scan shift, X, skew, utilization and frozen-table
+checks and the revision's whole sign-off run. The ECO layouts and their
+sign-off runs are too long for CI and run only there. `make signoff
+SIGNOFF_MODE=--release` makes the release runs, which compare with the
+record. Other targets: `make flow`, `make layout` (GDS and pictures), `make
+eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
+sources under build/rev), `make eco-density`, `make handoff` (views for chip
+integration, see the Ilminster-CORR integration guide), `make function`,
+`make cases` (regenerates the test cases from the model).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
-Verilator, KLayout and Python 3, and the synthesis, layout, simulation and
-equivalence tools that tools/README.rst lists with their versions and the
-step each runs. The PDK is sky130A with the sky130hd cells and the kit's
-sky130_sram_macros. `.ci/run` installs what the machine lacks and runs the
-test command.
+Verilator, KLayout, Python 3 and, for the ECO cone patch, Z3, and the
+synthesis, layout, simulation and equivalence tools that tools/README.rst
+lists with their versions and the step each runs. The PDK is sky130A with
+the sky130hd cells and the kit's sky130_sram_macros. `.ci/run` installs what
+the machine lacks and runs the test command.
 
 Repository
 ----------
@@ -114,6 +148,7 @@ Repository
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, GDS |
 | scripts/ | floorplan generation and own checks |
 | tools/ | tool command lines, synthesis and equivalence scripts, versions |
-| signoff/ | sign-off configuration, feed points and locked limits |
-| doc/ | specification, interface and design review |
+| eco/ | RTL and test patches of the two ECO revisions |
+| signoff/ | sign-off configurations of the three revisions, frozen tables, feed points and locked limits |
+| doc/ | specification, interface, design review, integration guide and pin order |
 | runs/ | run table, run records and the sign-off record |
