@@ -1006,15 +1006,33 @@ unset_path_exceptions -to [get_pins {u_partial_sum.u_pipeline_*.ps_wdata_*/D}]
 extract_parasitics -ext_model_file $::env(RCX_RULES_MAX) -for_timing
 report_slack routed
 set routed_setup [worst_slack -max -scene [get_scenes func_ss_100C_1v60]]
+# A new load can also push an existing driver over the slew limit on its
+# routed wire, which only extraction shows.
+report_check_types -max_slew -violators > $reports/slew_routed.rpt
+set slew_file [open $reports/slew_routed.rpt]
+set slew_misses [regexp -all {VIOLATED} [read $slew_file]]
+close $slew_file
+puts "eco: routed wires give $slew_misses slew misses"
+
 # The stage's own extraction read up to 50 ps better than the routed timing
-# after fill, so repair aims 0.15 ns inside the period.
-if {$routed_setup < 0.15} {
+# after fill, so repair aims 0.15 ns inside the period. Cells held for the
+# earlier rounds stay held for the slew repair.
+if {$routed_setup < 0.15 || $slew_misses > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [master_of $inst] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.15 -few_cells
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  if {$routed_setup < 0.15} {
+    repair_timing -setup -setup_margin 0.15 -few_cells
+  }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
