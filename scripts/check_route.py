@@ -128,6 +128,16 @@ def check_timing(gate, reports, logs, asynchronous):
                         gate.miss("reports", str(path), f"unparsable line '{line.strip()}'")
                         break
 
+            # report_check_types -max_slew -max_capacitance -max_fanout -violators
+            path = folder / "electrical.rpt"
+            text = text_of(gate, path)
+            if text is not None:
+                violated = re.findall(r"^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)", text, re.M)
+                if violated:
+                    gate.miss("electrical", f"{mode}/{corner}", f"{len(violated)} pins over a limit, first {violated[0]}")
+                elif "VIOLATED" in text:
+                    gate.miss("reports", str(path), "unparsable violation line")
+
             # report_checks -unconstrained, beside check_setup's list
             path = folder / "unconstrained.rpt"
             text = text_of(gate, path)

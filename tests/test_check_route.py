@@ -64,6 +64,13 @@ class CheckRoute(unittest.TestCase):
         self.edit("reports/timing/shift_ff_n40C_1v95/summary.txt", "worst_hold    0.105", "worst_hold    -0.020")
         self.assert_miss("ilminster_corr:slack:hold/shift/ff_n40C_1v95", "worst hold -0.020 ns")
 
+    def test_slew_violation(self):
+        report = self.reports / "timing" / "func_ss_100C_1v60" / "electrical.rpt"
+        report.write_text("max slew\n\nPin                                    Limit    Slew   Slack\n"
+                          "------------------------------------------------------------\n"
+                          "u_partial_sum.u_pipeline_b._4412_/B     0.75    0.83   -0.08 (VIOLATED)\n")
+        self.assert_miss("ilminster_corr:electrical:func/ss_100C_1v60", "1 pins over a limit, first u_partial_sum.u_pipeline_b._4412_/B")
+
     def test_unconstrained_endpoint(self):
         report = self.reports / "timing" / "func_ss_100C_1v60" / "check_setup.rpt"
         report.write_text("Warning: There are 2 unconstrained endpoints.\n  scan_out[0]\n  scan_out[1]\n")
