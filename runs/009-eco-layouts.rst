@@ -5,9 +5,11 @@
 Run 009: ECO 1 and ECO 2 on the routed database
 ===============================================
 
-Both ECOs were laid onto the routed database by ``make eco`` in the working
-build, ECO 1 onto the base layout of run 008 and ECO 2 onto ECO 1's, with the
-flow files of commit d043488 and eight router threads. Each revision's RTL
+Both ECOs were laid onto the routed database by ``make eco`` in a build
+folder of their own, ECO 1 onto the base layout of run 008 and ECO 2 onto ECO
+1's, with the flow files of commit 3c491f2 and eight router threads, and the
+results were copied into the working build, where the sign-off
+configurations find them. Each revision's RTL
 is the base RTL with its patches under eco/ (make revision), synthesized
 in a build folder of its own. The cone patch compares the revision's netlist
 with the routed netlist before it, creates only the cells whose function is
@@ -26,20 +28,21 @@ routed timing with extracted wires, and the cell counts from
 ====================================  ===============  ===============  ===============
 Figure                                base             eco1             eco2
 ====================================  ===============  ===============  ===============
-func ss worst setup / hold            +0.342 / +0.390  +0.342 / +0.390  +0.063 / +0.390
-func ff worst setup / hold            +2.317 / +0.098  +2.317 / +0.098  +2.323 / +0.098
-shift ss worst setup / hold           +4.431 / +0.423  +4.430 / +0.423  +3.677 / +0.423
-shift ff worst setup / hold           +7.747 / +0.098  +7.747 / +0.098  +7.499 / +0.098
+func ss worst setup / hold            +0.342 / +0.390  +0.342 / +0.390  +0.053 / +0.390
+func ff worst setup / hold            +2.317 / +0.098  +2.317 / +0.098  +2.324 / +0.098
+shift ss worst setup / hold           +4.431 / +0.423  +3.488 / +0.423  +3.475 / +0.423
+shift ff worst setup / hold           +7.747 / +0.098  +7.442 / +0.098  +7.438 / +0.098
 Partial-sum loop slack at ss          1.924 ns         0.747 ns         0.747 ns
-Router DRC, antenna, unrouted         0, 0, 0          0, 0, 0          0, 0, 0
-Existing cells moved + resized        n/a              14 + 18 = 32     12 + 38 = 50
-Cells added / removed, fill apart     n/a              881 / 194        1,002 / 388
+Router DRC, antenna, slew misses      0, 0, 0          0, 0, 0          0, 0, 0
+Existing cells moved + resized        n/a              14 + 18 = 32     11 + 38 = 49
+Cells added / removed, fill apart     n/a              886 / 194        998 / 387
 Endpoints changed, new registers      n/a              128, 0           159, 9
 Cone cells created / reused           n/a              406 / 157        387 / 100
-Equivalence, RTL to synthesis         pass             pass, 36 s       pass, 28 s
-Equivalence, synthesis to layout      n/a              pass, 11 s       pass, 10 s
+Equivalence, RTL to synthesis         pass             pass, 29 s       pass, 24 s
+Equivalence, synthesis to layout      n/a              pass, 12 s       pass, 9 s
 Scan shift, 8 chains                  19,584 flops     19,584 flops     19,593 flops
-Skew check, utilization               pass, 63.2%      pass, 63.4%      pass, 63.6%
+clk_core skew / insertion at ss       0.261 / 4.623    0.265 / 4.629    0.282 / 4.646
+Utilization, routed                   63.2%            63.4%            63.6%
 ====================================  ===============  ===============  ===============
 
 ECO 1 uses 1.18 ns of the partial-sum loop's slack for its clamp and leaves
@@ -47,8 +50,8 @@ ECO 1 uses 1.18 ns of the partial-sum loop's slack for its clamp and leaves
 patch carries about 400 cells rather than the specification's 80 gates, and
 the old adder goes as dead logic. ECO 2's worst setup path runs from the
 register port's run flop to the capture unit's sample counter, now gated by
-the hold-off, across the band (+0.063 ns); the register read select, the
-base's tightest family, is next at +0.091 ns. Its nine flops went into
+the hold-off, across the band (+0.053 ns); the register read select, the
+base's tightest family, is next at +0.136 ns. Its nine flops went into
 chains 2, 5 and 6, whose lengths are now 2,448 to 2,452.
 
 The frozen tables that the revisions' sign-off configurations include name
@@ -69,7 +72,18 @@ What failed on the way
 - ECO 2's register read path missed setup by 17 ps after detailed routing,
   though the global-route round had left it +0.147 ns. The layout stage now
   times the routed wires and, below 0.15 ns, sizes the cells of the failing
-  paths alone and reroutes their nets; on ECO 2 that touched 18 cells.
+  paths alone and reroutes their nets.
+- The first whole sign-off run of eco2 (SO6) failed its electrical check on
+  two pins in pipeline B (0.78 ns of slew against 0.75 ns), where a load
+  that ECO 1 added slowed an existing driver on its routed wire. The flow's
+  routed timing had listed them, but the routed-design gate did not read
+  that report. The run was stopped after 25 checks; all the others that had
+  ended had passed. The stage now repairs slew misses on the extracted wires
+  (five cells on ECO 1), and the gate fails on any electrical violator.
+- A ``make check-route`` called with a revision's build folder ran the whole
+  base flow on the revision's netlist there and overwrote the eco1 layout,
+  under a partial sign-off run of eco1 that was reading it; that run was
+  stopped and its results discarded, and eco1 was laid on again.
 - ``reset_path`` does not exist in the layout tool, and the stage stopped on
   it once; the stage uses ``unset_path_exceptions`` to take the partial-sum
   loop's layout margin off for that step.
