@@ -101,5 +101,20 @@ kept by the blanking logic was used only by the combinational part.
 Sign-off
 --------
 
-The sign-off command's whole run of eco2 and its partial run of eco1 are
-given below as they ended. eco1 has had no whole sign-off run.
+The sign-off command ran whole on the eco2 layout with --record (SO7, at
+commit e2fbc51), started by hand on the working build after the own checks
+had passed there. Its last line was:
+
+.. code-block:: text
+
+   SIGNOFF PASS ilminster_corr-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+eco1 had a partial run of the frozen, equiv, structure and crossings checks
+and the timing group at commit 761b36d, which passed all twelve:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL ilminster_corr-eco1 (not signed off): 12 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+eco1 has had no whole sign-off run, and neither revision has had a release
+run.

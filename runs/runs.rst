@@ -26,4 +26,5 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 008   0541c58   14       sign-off       0         0         +0.096      0         0      1,165,231    SO5: make signoff from a clone, PASS
 009   3c491f2   14       ECO layouts    0         0         +0.098 ff   0         0      n/a          eco1 32, eco2 49 cells moved or resized
 009   0e51cbf   14       sign-off       0         0         pass        0         0      n/a          SO6, eco2: electrical (2 slew pins), stopped
+009   e2fbc51   14       sign-off       0         0         pass        0         0      n/a          SO7, eco2: SIGNOFF PASS
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================

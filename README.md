@@ -23,26 +23,27 @@ Targets and results
 
 The table compares the specification's targets with the measured figures.
 The base revision's sign-off figures come from the sign-off command's whole
-run SO5 (`make signoff` from a clean clone at commit 0541c58, run 008), the
-flow's own figures from the same layout, and the eco2 figures from the layout
-that `make eco REV=eco2` built at commit 0e51cbf (run 009).
+run SO5, made by `make signoff` in a clean clone of commit 0541c58 (run 008),
+and the flow's own figures from the same layout. The eco2 figures come from
+the layout that `make eco REV=eco2` built with the flow of commit 3c491f2
+(run 009) and from the whole sign-off run SO7 on it at commit e2fbc51.
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO5 slack | met in the flow; worst +0.063 ns | 009, flow |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO5 slack | met in the flow; worst +0.098 ns | 009, flow |
-| Scan shift | 25 MHz (40 ns) | met; worst setup +4.576 ns | SO5 slack | met in the flow; +3.677 ns | 009, flow |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO5 sdc, clocks, slack | same constraints | 009 |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks, SO5 | same outline and pins | 009 |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO5 ir | not yet run | |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO5 bench | 4,987 cycles | eco2 bench, 9c12dce |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO5 size | 81,615 plus the change | 009 |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO5 slack | met; worst +0.254 ns | SO7 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO5 slack | met; worst +0.097 ns | SO7 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst setup +4.576 ns | SO5 slack | met; worst setup +3.660 ns | SO7 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO5 sdc, clocks, slack | same constraints | SO7 sdc |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks, SO5 layout | 63.6% routed, same outline and pins | 009; SO7 frozen |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO5 ir | 0.51% (9.2 mV) at 221 mW | SO7 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO5 bench | 4,987 cycles | SO7 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO5 size | 82,009 cells | SO7 size |
 | Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow, SO5 layout | 0.747 ns left after ECO 1 | 009 |
 | ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density`, SO5 layout | | |
 | ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density`, SO5 layout | | |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO5 coverage | 99.1%, 98.4% (eco2 tree) | function run, 9c12dce |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 mutants | | |
-| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 50 (ECO 2) | 009 |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO5 coverage | 99.1% lines, 98.4% branches | SO7 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 mutants | 97%, 95% in control | SO7 mutants |
+| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 49 (ECO 2) | 009 |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
@@ -57,7 +58,7 @@ What is closed and what is open
 
 Base revision: signed off. `make signoff` from a clean clone at commit
 0541c58 rebuilt the layout to GDS, passed every own check and ended its whole
-sign-off run SIGNOFF PASS (run 008, SO5). signoff/pending is empty. The own
+sign-off run SIGNOFF PASS (SO5, run 008). signoff/pending is empty. The own
 checks are the X check after reset, the scan shift through all eight chains
 of 2,448 flops, skew and insertion delay over every flop and SRAM clock pin
 (with the project's own limits, since the specification sets none), the
@@ -67,15 +68,18 @@ that the block's own item order never reaches. The clock tree stays the tree
 builder's (run 007): trees with less insertion delay and clock power broke the
 sign-off command's 150 ps clock-pin slew at the typical corner.
 
-ECO revisions: laid on, not yet signed off. Both ECOs are patches under eco/
-with their specification, model and testbench runs, and `make eco` lays each
-onto the routed database of the revision before it. On the layouts of run
-009 both route clean, meet setup and hold in both modes at both corners in
-the flow's own timing, are proved equivalent to their patched RTL, pass the
-scan shift and X checks, and stay within 300 moved or resized cells. The
-sign-off command's whole run of eco2 is recorded in run 009 where it ended;
-eco1 has had no whole sign-off run. Release 1.0 is not made: the release runs
-of base and eco2 (`make signoff SIGNOFF_MODE=--release`) have not been run.
+ECO revisions: eco2 signed off (SO7, SIGNOFF PASS, run 009); eco1 laid on and checked, not signed off. Both ECOs are patches under eco/ with their
+specification, model and testbench runs, and `make eco` lays each onto the
+routed database of the revision before it. On the layouts of run 009 both
+route clean, meet setup and hold in both modes at both corners in the flow's
+own timing, are proved equivalent to their patched RTL, pass the scan shift,
+X, skew, utilization and frozen-table checks, and stay within 300 moved or
+resized cells. eco1 has had no whole sign-off run: its partial run was
+stopped when its layout was overwritten, and it was laid on again. The
+single `make signoff` call for all three revisions from a clean clone has not
+been made; the eco2 run was started by hand on the working build. Release 1.0
+is not made: the release runs of base and eco2 (`make signoff
+SIGNOFF_MODE=--release`) have not been run.
 
 Known weaknesses, written down and not hidden:
 
