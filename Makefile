@@ -269,6 +269,7 @@ signoff-base: layout check-route xcheck
 signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) eco REV=$*
 	$(MAKE) -s frozen-except-check REV=$*
+	$(MAKE) -s eco-psum-unit REV=$*
 	$(MAKE) -s xcheck BUILD=$(BUILD)/$* RTL_FILES="$$(ls $(BUILD)/rev/$*/rtl/*.sv | tr '\n' ' ')"
 	$(MAKE) -s skew BUILD=$(BUILD)/$* SKEW_STAGE=8_final
 	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
@@ -502,11 +503,14 @@ test-checks:
 
 # PSUM_UNIT_RTL names the pipeline source, so that a changed copy can be run,
 # and PSUM_UNIT_ARGS passes plusargs such as +seed=N.
+# PSUM_UNIT_ROOT names another source tree, such as a revision's.
 PSUM_UNIT_DIR     ?= $(CHECK_DIR)/psum_unit
-PSUM_UNIT_RTL     ?= rtl/psum_pipeline.sv
-PSUM_UNIT_SOURCES := rtl/sine_table.sv rtl/phase_rotator.sv rtl/product_unit.sv rtl/record_queue.sv \
-                     $(PSUM_UNIT_RTL) rtl/sram_256x32.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-                     tb/psum_pipeline_tb.sv
+PSUM_UNIT_ROOT    ?=
+PSUM_UNIT_RTL     ?= $(PSUM_UNIT_ROOT)rtl/psum_pipeline.sv
+PSUM_UNIT_SOURCES  = $(addprefix $(PSUM_UNIT_ROOT),rtl/sine_table.sv rtl/phase_rotator.sv rtl/product_unit.sv \
+                       rtl/record_queue.sv) \
+                     $(PSUM_UNIT_RTL) $(addprefix $(PSUM_UNIT_ROOT),rtl/sram_256x32.sv \
+                       tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/psum_pipeline_tb.sv)
 
 .PHONY: psum-unit psum-unit-verilator test-psum-unit
 
@@ -525,6 +529,26 @@ psum-unit-verilator:
 
 test-psum-unit:
 	python3 -m unittest discover -s tests -p 'test_psum_unit.py'
+
+# The unit bench on a revision's tree. ECO 1 patches the bench's add to
+# saturate, and it must then fail on the RTL before the change, whose add
+# wraps; eco2 leaves the pipeline as eco1 has it.
+ECO_PSUM_ON_PARENT_eco1 := fails
+ECO_PSUM_SYMPTOM_eco1   := miss: word [0-9]+: wrote .*, expected (7fffffff|80000000)
+
+.PHONY: eco-psum-unit eco-psum-unit-on-parent
+
+eco-psum-unit: revision
+	$(MAKE) -s psum-unit PSUM_UNIT_ROOT=$(REV_DIR)/ PSUM_UNIT_DIR=$(REV_SIM)/psum_unit
+	$(MAKE) -s psum-unit-verilator PSUM_UNIT_ROOT=$(REV_DIR)/ PSUM_UNIT_DIR=$(REV_SIM)/psum_unit
+	$(if $(ECO_PSUM_ON_PARENT_$(REV)),$(MAKE) -s eco-psum-unit-on-parent)
+
+eco-psum-unit-on-parent: revision-parent
+	@if $(MAKE) -s psum-unit PSUM_UNIT_ROOT=$(PARENT_DIR)/ PSUM_UNIT_DIR=$(REV_SIM)/psum_unit_parent; then \
+	  echo "eco-psum-unit-on-parent: FAIL, the $(REV) unit bench passed on the RTL before $(REV)"; exit 1; fi
+	@grep -Eq '$(ECO_PSUM_SYMPTOM_$(REV))' $(REV_SIM)/psum_unit_parent/psum_unit.log || \
+	  { echo "eco-psum-unit-on-parent: FAIL, the bench failed without a missed clamp"; exit 1; }
+	@echo "eco-psum-unit-on-parent: the $(REV) unit bench fails on the RTL before $(REV), with missed clamps"
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -46,8 +46,8 @@ step function make -s function
 
 # ECO revisions: each one's own run fails on the RTL before it, and the
 # whole testbench passes on its patched sources
-step eco1-function make -s eco-test-on-base eco-bench REV=eco1
-step eco2-function make -s eco-test-on-base eco-bench REV=eco2
+step eco1-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco1
+step eco2-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco2
 
 # Full-size flow through detailed routing, with its gates and the early run
 step flow make -s flow
