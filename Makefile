@@ -321,6 +321,10 @@ ECO_SYMPTOM_eco1 := ^BENCH FAIL .*first at: channel [0-9]+ record [0-9]+: got
 ECO_RUN_eco2     := +test=holdoff +seed=10
 ECO_SYMPTOM_eco2 := ^BENCH FAIL .*first at: CONTROL before block [0-9]+: register 0001 read
 
+# The ECO site (flow/setup.tcl) whose room takes a revision's new registers
+ECO_SITE_eco1    :=
+ECO_SITE_eco2    := capture
+
 # RTL under the revision's own run in eco-test-on-base
 ECO_TEST_RTL ?= $(PARENT_DIR)/rtl
 
@@ -636,8 +640,9 @@ eco-stages: synth
 	@$(STAMP) $(B)/stamps/eco.stamp \
 	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl \
 	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) constraints/margins.sdc \
-	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_SITE=$(ECO_SITE_$(REV)) \
 	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
+	       ECO_SITE=$(ECO_SITE_$(REV)) \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 	@$(STAMP) $(B)/stamps/finish.stamp \
 	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \

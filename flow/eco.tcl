@@ -306,6 +306,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The room kept for this revision's change: new registers go to the middle
+# of that ECO site as the routed database before the change has it, so that
+# they take clock leaves and free sites there.
+set site_spot ""
+if {[info exists ::env(ECO_SITE)] && $::env(ECO_SITE) ne ""} {
+  set site_cells [eco_site_cells]
+  if {![dict exists $site_cells $::env(ECO_SITE)]} {
+    error "eco: no ECO site $::env(ECO_SITE)"
+  }
+  set xs 0
+  set ys 0
+  set site_insts [dict get $site_cells $::env(ECO_SITE)]
+  foreach inst $site_insts {
+    lassign [center $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set site_spot [list [expr {$xs / [llength $site_insts]}] [expr {$ys / [llength $site_insts]}]]
+  puts [format "eco: new registers go to ECO site %s, %d cells around (%.1f, %.1f) um" $::env(ECO_SITE) \
+    [llength $site_insts] [expr {[lindex $site_spot 0] / double($dbu)}] [expr {[lindex $site_spot 1] / double($dbu)}]]
+}
+
 source $::env(ECO_PATCH)
 puts "eco: patch made [llength $eco_new] cells, [llength $eco_registers] of them registers"
 
@@ -390,9 +412,10 @@ foreach name $eco_new {
   }
 }
 
-# A new register of an existing bus (sticky[6] beside sticky[0] to sticky[5])
-# goes where its siblings are, since the layout already found their place
-# between the ends of their paths.
+# A revision with an ECO site puts its new registers there (above). Without
+# one, a new register of an existing bus (sticky[6] beside sticky[0] to
+# sticky[5]) goes where its siblings are, since the layout already found
+# their place between the ends of their paths.
 proc stem {name} {
   return [regsub {\\\[[0-9]+\\\].*$} $name ""]
 }
@@ -408,7 +431,10 @@ set spot   [dict create]
 set anchor [dict create]
 foreach inst $new_insts {
   set key [stem [$inst getName]]
-  if {[is_sequential $inst] && $key ne [$inst getName] && [dict exists $siblings $key]} {
+  if {[is_sequential $inst] && $site_spot ne ""} {
+    dict set spot [$inst getName] $site_spot
+    dict set anchor [$inst getName] 1
+  } elseif {[is_sequential $inst] && $key ne [$inst getName] && [dict exists $siblings $key]} {
     set xs 0
     set ys 0
     set places [dict get $siblings $key]
@@ -572,7 +598,14 @@ foreach entry $eco_roles {
   switch $role {
     clock {
       set net [choose_leaf $root $inst]
-      puts $leaves "[plain $name] [plain [$net getName]] [sink_count $net] sinks before"
+      set far [expr {[distance [center $inst] [center [[driver_of $net] getInst]]] / double($dbu)}]
+      set line [format "%s %s %d sinks before, driver %.1f um away" [plain $name] [plain [$net getName]] \
+        [sink_count $net] $far]
+      if {$site_spot ne ""} {
+        append line [format ", %.1f um from the middle of ECO site %s" \
+          [expr {[distance [center $inst] $site_spot] / double($dbu)}] $::env(ECO_SITE)]
+      }
+      puts $leaves $line
     }
     reset {
       set net [nearest_branch $root $inst]
