@@ -250,7 +250,12 @@ ci:
 # figures are recorded in runs/signoff.csv. The sign-off command compares a
 # release run with that record and will not write it in the same run, so
 # the release runs are made with SIGNOFF_MODE=--release after a recorded one.
-SIGNOFF_MODE ?= --record
+# A revision whose figures are already recorded can take its release run in
+# the same call as the others' recorded ones (SIGNOFF_MODE_base=--release).
+SIGNOFF_MODE      ?= --record
+SIGNOFF_MODE_base ?= $(SIGNOFF_MODE)
+SIGNOFF_MODE_eco1 ?= $(SIGNOFF_MODE)
+SIGNOFF_MODE_eco2 ?= $(SIGNOFF_MODE)
 
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 
@@ -262,7 +267,7 @@ signoff-base: layout check-route xcheck
 	$(MAKE) -s utilization
 	$(MAKE) -s eco-density
 	$(MAKE) -s psum-unit
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE_base) --out $(BUILD)/signoff/$(DESIGN_TOP)-base
 
 # An ECO revision is laid onto the routed database of the one before it, and
 # its own checks run on its patched sources and routed netlist.
@@ -274,7 +279,7 @@ signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) -s skew BUILD=$(BUILD)/$* SKEW_STAGE=8_final
 	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
 	  UTILIZATION_PLAN=$(LAYOUT_DIR)/floorplan_plan.tcl
-	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
+	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE_$*) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
