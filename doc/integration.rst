@@ -386,7 +386,8 @@ specification, section 10, and the Ilminster-CORR interface specification).
 Firmware that writes CONTROL for the run bit alone sets the hold-off to 0 in
 eco2, which is the base behaviour.
 
-Table 10 gives the figures of the eco2 layout of run 009 beside the base
+Table 10 gives the figures of the eco2 layout of run 009 (commit 4e2d74b,
+with the nine new flops in the room by the capture unit) beside the base
 layout of run 008, from the flow's routed timing.
 
 .. list-table:: Table 10. Base and eco2 layouts
@@ -398,22 +399,22 @@ layout of run 008, from the flow's routed timing.
      - eco2
    * - Worst setup, func, ss
      - +0.342 ns
-     - +0.053 ns
+     - +0.095 ns
    * - Worst hold, func, ff
      - +0.098 ns
      - +0.098 ns
    * - Worst setup, shift, ss
      - +4.431 ns
-     - +3.475 ns
+     - +3.482 ns
    * - Flops and scan chain lengths
      - 19,584, 8 x 2,448
-     - 19,593, 2,448 to 2,452
+     - 19,593, chain 0 2,457, others 2,448
    * - clk_core insertion at ss and ff
      - 4.623 and 1.683 ns
-     - 4.646 and 1.688 ns (same tree, nine more sinks)
+     - 4.654 and 1.687 ns (same tree, nine more sinks)
    * - clk_core skew at ss and ff
      - 0.261 and 0.131 ns
-     - 0.282 and 0.136 ns
+     - 0.291 and 0.135 ns
 
 The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco

@@ -938,8 +938,9 @@ eco-density`` measures both.
 
 Each change is a script on the routed database that moves or resizes at most
 300 existing cells. Macros, clock tree, pins and all other placement are
-frozen. New flops join existing clock leaves and are stitched into the
-nearest scan chain. Each change is proved equivalent to the changed RTL and
+frozen. New flops are placed in the room kept for their change (ECO 2's by
+the capture unit's blanking logic), join existing clock leaves there and are
+stitched into the nearest scan chain. Each change is proved equivalent to the changed RTL and
 signed off again with the same limits. Table 15 lists the sign-off variants.
 
 .. list-table:: Table 15. Sign-off variants

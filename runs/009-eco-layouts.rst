@@ -7,9 +7,12 @@ Run 009: ECO 1 and ECO 2 on the routed database
 
 Both ECOs were laid onto the routed database by ``make eco`` in a build
 folder of their own, ECO 1 onto the base layout of run 008 and ECO 2 onto ECO
-1's, with the flow files of commit 3c491f2 and eight router threads, and the
-results were copied into the working build, where the sign-off
-configurations find them. Each revision's RTL
+1's, with eight router threads. The eco1 figures below come from the flow
+files of commit 3c491f2 with the slew repair of commit 761b36d; the eco2
+figures come from the layout of commit 4e2d74b, which puts ECO 2's new
+registers in the room kept at the capture unit (see below). Rerun at commit
+02eaa34, the ECO stage wrote the same eco1 DEF, byte for byte, as at
+761b36d. Each revision's RTL
 is the base RTL with its patches under eco/ (make revision), synthesized
 in a build folder of its own. The cone patch compares the revision's netlist
 with the routed netlist before it, creates only the cells whose function is
@@ -28,34 +31,35 @@ routed timing with extracted wires, and the cell counts from
 ====================================  ===============  ===============  ===============
 Figure                                base             eco1             eco2
 ====================================  ===============  ===============  ===============
-func ss worst setup / hold            +0.342 / +0.390  +0.342 / +0.390  +0.053 / +0.390
-func ff worst setup / hold            +2.317 / +0.098  +2.317 / +0.098  +2.324 / +0.098
-shift ss worst setup / hold           +4.431 / +0.423  +3.488 / +0.423  +3.475 / +0.423
-shift ff worst setup / hold           +7.747 / +0.098  +7.442 / +0.098  +7.438 / +0.098
+func ss worst setup / hold            +0.342 / +0.390  +0.342 / +0.390  +0.095 / +0.391
+func ff worst setup / hold            +2.317 / +0.098  +2.317 / +0.098  +2.326 / +0.098
+shift ss worst setup / hold           +4.431 / +0.423  +3.488 / +0.423  +3.482 / +0.423
+shift ff worst setup / hold           +7.747 / +0.098  +7.442 / +0.098  +7.441 / +0.098
 Partial-sum loop slack at ss          1.924 ns         0.747 ns         0.747 ns
 Router DRC, antenna, slew misses      0, 0, 0          0, 0, 0          0, 0, 0
-Existing cells moved + resized        n/a              14 + 18 = 32     11 + 38 = 49
-Cells added / removed, fill apart     n/a              886 / 194        998 / 387
+Existing cells moved + resized        n/a              14 + 18 = 32     10 + 34 = 44
+Cells added / removed, fill apart     n/a              886 / 194        959 / 388
 Endpoints changed, new registers      n/a              128, 0           159, 9
 Cone cells created / reused           n/a              406 / 157        387 / 100
-Equivalence, RTL to synthesis         pass             pass, 29 s       pass, 24 s
-Equivalence, synthesis to layout      n/a              pass, 12 s       pass, 9 s
+Equivalence, RTL to synthesis         pass             pass, 29 s       pass, 36 s
+Equivalence, synthesis to layout      n/a              pass, 12 s       pass, 12 s
 Scan shift, 8 chains                  19,584 flops     19,584 flops     19,593 flops
-clk_core skew / insertion at ss       0.261 / 4.623    0.265 / 4.629    0.282 / 4.646
+clk_core skew / insertion at ss       0.261 / 4.623    0.265 / 4.629    0.291 / 4.654
 Utilization, routed                   63.2%            63.4%            63.6%
 ====================================  ===============  ===============  ===============
 
 ECO 1 uses 1.18 ns of the partial-sum loop's slack for its clamp and leaves
 0.747 ns. The clamp follows the adder that synthesis built afresh, so the
 patch carries about 400 cells rather than the specification's 80 gates, and
-the old adder goes as dead logic. ECO 2's worst setup path runs from the
-register port's run flop to the capture unit's sample counter, now gated by
-the hold-off, across the band (+0.053 ns); the register read select, the
-base's tightest family, is next at +0.136 ns. Its nine flops went into
-chains 2, 5 and 6, whose lengths are now 2,448 to 2,452.
+the old adder goes as dead logic. ECO 2's worst setup paths are the
+register read select, the base's tightest family, from the command address
+to the read holding register (+0.095 ns); the read of the new sticky bit,
+which now sits by the capture unit, 1.4 mm from the register port, joins
+that select. Its nine flops went into chain 0, now 2,457 flops long; the
+other chains keep 2,448.
 
 The frozen tables that the revisions' sign-off configurations include name
-218 start cells for eco1 and 419 for eco2 (removed as dead or moved by
+218 start cells for eco1 and 415 for eco2 (removed as dead or moved by
 legalization) and eco2's nine new flops; ``make frozen-except-check`` shows
 that the layouts match them.
 
@@ -88,15 +92,26 @@ What failed on the way
   it once; the stage uses ``unset_path_exceptions`` to take the partial-sum
   loop's layout margin off for that step.
 
-Not placed as planned
----------------------
+Placement of ECO 2's flops
+--------------------------
 
-ECO 2's new flops were placed at the mean of the cells they connect to. The
-four counter flops landed about 650 um east of the blank flag, where the
-sample path that they gate runs, and the field and the sticky bit by the
-register port. They therefore joined other clk_core leaves than the ones
-next to the blanking logic that ``make eco-density`` counts, and the room
-kept by the blanking logic was used only by the combinational part.
+On the first eco2 layouts the new flops were placed at the mean of the cells
+they connect to. The four counter flops landed about 650 um east of the
+blank flag, where the sample path that they gate runs, and the field and the
+sticky bit by the register port, so they joined other clk_core leaves than
+the ones next to the blanking logic that ``make eco-density`` counts. SO7
+signed off that layout (setup +0.254 ns, hold +0.097 ns).
+
+From commit 4e2d74b a revision names the ECO site whose room takes its new
+registers (capture for eco2), and the ECO stage places each new register at
+the middle of that site's 263 cells (38.9, 900.2 um) before legalization.
+All nine landed 9.5 to 31.8 um from that point and joined clk_core leaves
+whose drivers are 42 to 59 um away and had 8 to 10 sinks
+(``reports/eco/clock_leaves.txt``). With the sticky bit 1.4 mm from the
+register port, its read path then missed setup by 0.25 ns on routed wires;
+the final repair on extracted wires resized 28 cells on it and ended at
++0.175 ns in that step's own timing, +0.095 ns in the flow's routed timing.
+The new layout moves or resizes 44 existing cells, against 49 before.
 
 Sign-off
 --------
