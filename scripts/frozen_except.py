@@ -15,19 +15,33 @@ FLOP = re.compile(r"__s?df")
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 
+REASONS = {
+    "removed": "removed: dead after the change and swept, or a buffer that repair took out",
+    "moved": "moved: legalization beside the new cells",
+    "resized": "resized and moved by the repair of the new paths",
+    "flop": "new flop: joins an existing clock leaf",
+}
+
+
 def excepted(base, eco):
     """Start cells that the change removed or moved, and new flops, which
-    join existing clock leaves."""
+    join existing clock leaves, each with the reason for its exception."""
     counts = eco_changes.compare(base, eco)
-    names = set(counts["removed"]) | set(counts["moved"])
+    reasons = {name: REASONS["removed"] for name in counts["removed"]}
+    reasons.update({name: REASONS["moved"] for name in counts["moved"]})
     for name in counts["resized"]:
         if base[name][1] != eco[name][1]:
-            names.add(name)
+            reasons[name] = REASONS["resized"]
     flops = sorted(name for name in counts["added"] if FLOP.search(eco[name][0]))
-    return sorted(names), flops
+    cells = sorted(reasons)
+    reasons.update({name: REASONS["flop"] for name in flops})
+    return cells, flops, reasons
 
 
-def render(start, revision, cells, flops, source):
+def render(start, revision, cells, flops, reasons, source):
+    tally = {}
+    for name in cells + flops:
+        tally[reasons[name]] = tally.get(reasons[name], 0) + 1
     lines = [
         "# ----------------------------------------------------------------------------",
         f"# {pathlib.Path(source).name} : frozen table of the {revision} revision",
@@ -37,7 +51,10 @@ def render(start, revision, cells, flops, source):
         f"# the change (make frozen-except REV={revision}). The change sweeps the dead",
         "# gates of the old cones, legalization moves a few neighbours of the new",
         "# cells, and new flops join existing clock leaves, so those cells are named",
-        "# here; everything else is held.",
+        "# here, each with its reason; everything else is held. Exceptions by reason:",
+    ]
+    lines += [f"#   {count:4d}  {reason}" for reason, count in sorted(tally.items())]
+    lines += [
         "",
         "[frozen]",
         f'start  = "{start}"',
@@ -46,7 +63,10 @@ def render(start, revision, cells, flops, source):
         f'removes or moves {len(cells)} start cells and adds {len(flops)} flops to existing clock leaves"',
         "except = [",
     ]
-    lines += [f'  "{name.replace(chr(92), "")}",' for name in cells + flops]
+    width = max([len(name.replace(chr(92), "")) for name in cells + flops] + [0]) + 3
+    for name in cells + flops:
+        entry = f'"{name.replace(chr(92), "")}",'
+        lines.append(f"  {entry:{width}s} # {reasons[name]}")
     lines += ["]", ""]
     return "\n".join(lines)
 
@@ -66,8 +86,8 @@ def main():
     except (eco_changes.Failure, OSError) as failure:
         print(f"frozen_except: FAIL {failure}")
         return 1
-    cells, flops = excepted(base, eco)
-    text = render(args.start, args.revision, cells, flops, args.out)
+    cells, flops, reasons = excepted(base, eco)
+    text = render(args.start, args.revision, cells, flops, reasons, args.out)
     out = pathlib.Path(args.out)
     if args.check:
         if not out.is_file() or out.read_text() != text:

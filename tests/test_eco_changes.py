@@ -116,6 +116,11 @@ class FrozenExcept(unittest.TestCase):
         text = out.read_text()
         for name in ("u_capture._0412_", "u_capture._0413_", "u_capture.hold_count[0]$_DFF_PP0_"):
             self.assertIn(f'  "{name}",', text)
+        reasons = {line.split('"')[1]: line.split("#", 1)[1].strip() for line in text.splitlines()
+                   if line.startswith('  "')}
+        self.assertTrue(reasons["u_capture._0412_"].startswith("moved:"))
+        self.assertTrue(reasons["u_capture._0413_"].startswith("removed:"))
+        self.assertTrue(reasons["u_capture.hold_count[0]$_DFF_PP0_"].startswith("new flop:"))
         self.assert_pass(self.frozen(layout, out, check=True), "matches the layouts")
 
     def test_stale_table(self):
