@@ -116,8 +116,8 @@ The new layout moves or resizes 44 existing cells, against 49 before.
 Sign-off
 --------
 
-The sign-off command ran whole on the eco2 layout with --record (SO7, at
-commit e2fbc51), started by hand on the working build after the own checks
+The sign-off command ran whole on the first eco2 layout with --record (SO7,
+at commit e2fbc51), started by hand on the working build after the own checks
 had passed there. Its last line was:
 
 .. code-block:: text
@@ -131,5 +131,15 @@ and the timing group at commit 761b36d, which passed all twelve:
 
    SIGNOFF PARTIAL ilminster_corr-eco1 (not signed off): 12 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
-eco1 has had no whole sign-off run, and neither revision has had a release
-run.
+The relaid eco2 had a partial run on the working build at commit 4887249
+(the timing group, frozen, equiv, routing, placement, structure and
+crossings), which passed all fourteen with worst setup +0.377 ns and hold
++0.095 ns:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL ilminster_corr-eco2 (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, macros, grid, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+These were superseded by run 010, in which one ``make signoff`` call in a
+clean clone of commit b8427df signed off eco1 (SO9) and the relaid eco2
+(SO10) with whole runs.

@@ -27,4 +27,8 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 009   3c491f2   14       ECO layouts    0         0         +0.098 ff   0         0      n/a          eco1 32, eco2 49 cells moved or resized
 009   0e51cbf   14       sign-off       0         0         pass        0         0      n/a          SO6, eco2: electrical (2 slew pins), stopped
 009   e2fbc51   14       sign-off       0         0         pass        0         0      n/a          SO7, eco2: SIGNOFF PASS
+009   4e2d74b   14       ECO layout     0         0         +0.098 ff   0         0      n/a          eco2 relaid, flops by the capture unit, 44 cells
+010   b8427df   14       sign-off       0         0         +0.096      0         0      1,165,231    SO8, base: release run, SIGNOFF PASS
+010   b8427df   14       sign-off       0         0         +0.096      0         0      1,169,534    SO9, eco1: SIGNOFF PASS
+010   b8427df   14       sign-off       0         0         +0.095      0         0      1,173,409    SO10, eco2: SIGNOFF PASS
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
