@@ -14,36 +14,38 @@ synthesized cells and eleven SRAM macros, and is implemented flat as the level
 ![Routed layout](doc/images/layout.png)
 
 The picture (written by flow/picture.py from the routed GDS of the base
-revision, commit 0541c58, run SO5) shows group A's five SRAMs in the north
-row, group B's in the south row, the result buffer at the east end of the
-middle band, and the routed logic between them.
+revision, commit 0541c58, run SO5, the layout that run 010 rebuilt) shows
+group A's five SRAMs in the north row, group B's in the south row, the
+result buffer at the east end of the middle band, and the routed logic
+between them.
 
 Targets and results
 -------------------
 
 The table compares the specification's targets with the measured figures.
-The base revision's sign-off figures come from the sign-off command's whole
-run SO5, made by `make signoff` in a clean clone of commit 0541c58 (run 008),
-and the flow's own figures from the same layout. The eco2 figures come from
-the layout that `make eco REV=eco2` built with the flow of commit 3c491f2
-(run 009) and from the whole sign-off run SO7 on it at commit e2fbc51.
+All sign-off figures come from one call, `make -k signoff
+SIGNOFF_MODE_base=--release`, in a clean clone of commit b8427df with an
+empty build folder (run 010): SO8 is the base revision's release run, which
+compared its figures with those that SO5 recorded (run 008) and passed, and
+SO10 is the eco2 revision's whole run. The flow's own figures come from the
+same layouts.
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO5 slack | met; worst +0.254 ns | SO7 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO5 slack | met; worst +0.097 ns | SO7 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst setup +4.576 ns | SO5 slack | met; worst setup +3.660 ns | SO7 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO5 sdc, clocks, slack | same constraints | SO7 sdc |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks, SO5 layout | 63.6% routed, same outline and pins | 009; SO7 frozen |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO5 ir | 0.51% (9.2 mV) at 221 mW | SO7 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO5 bench | 4,987 cycles | SO7 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO5 size | 82,009 cells | SO7 size |
-| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow, SO5 layout | 0.747 ns left after ECO 1 | 009 |
-| ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density`, SO5 layout | | |
-| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density`, SO5 layout | | |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO5 coverage | 99.1% lines, 98.4% branches | SO7 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO5 mutants | 97%, 95% in control | SO7 mutants |
-| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 49 (ECO 2) | 009 |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO8 slack | met; worst +0.377 ns | SO10 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO8 slack | met; worst +0.095 ns | SO10 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO8 slack | met; worst +3.669 ns (reset recovery) | SO10 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO8 sdc, clocks, slack | same constraints | SO10 sdc |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.6% routed, same outline and pins | utilization check; SO10 frozen |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO8 ir | 0.51% (9.2 mV) at 221 mW | SO10 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO8 bench | 4,987 cycles | SO10 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO8 size | 82,009 cells | SO10 size |
+| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.747 ns left after ECO 1 | 009 |
+| ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, on leaves whose drivers are 42 to 59 um from the new flops | 009 |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO8 coverage | 99.1% lines, 98.4% branches | SO10 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO8 mutants | 29 of 30, 19 of 20 in control | SO10 mutants |
+| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 44 (ECO 2) | 009, 010 |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
@@ -56,39 +58,42 @@ size row still reports against the specification's planned 83,000.
 What is closed and what is open
 -------------------------------
 
-Base revision: signed off. `make signoff` from a clean clone at commit
-0541c58 rebuilt the layout to GDS, passed every own check and ended its whole
-sign-off run SIGNOFF PASS (SO5, run 008). signoff/pending is empty. The own
-checks are the X check after reset, the scan shift through all eight chains
-of 2,448 flops, skew and insertion delay over every flop and SRAM clock pin
-(with the project's own limits, since the specification sets none), the
-utilization, floorplan and routed-design checks, the ECO room check and the
-partial-sum pipeline's unit testbench, which fires the same-address bypass
-that the block's own item order never reaches. The clock tree stays the tree
-builder's (run 007): trees with less insertion delay and clock power broke the
-sign-off command's 150 ps clock-pin slew at the typical corner.
+All three revisions are signed off from one `make signoff` call in a clean
+clone (run 010), each with the lock check comparing the locked limits:
+base by its release run SO8 (SIGNOFF PASS, all sixteen recorded figures
+equal to SO5's), eco1 by SO9 and eco2 by SO10 (SIGNOFF PASS), both with
+--record. signoff/pending is empty. The base layout rebuilt from the
+clone is the one that SO5 signed off, byte for byte, and the eco1 and
+eco2 layouts equal those of the working build.
 
-ECO revisions: eco2 is signed off (SO7, SIGNOFF PASS, run 009); eco1 is
-laid on and checked but not signed off. Both ECOs are patches under eco/ with
-their specification, model and testbench runs, and `make eco` lays each onto the
-routed database of the revision before it. On the layouts of run 009 both
-route clean, meet setup and hold in both modes at both corners in the flow's
-own timing, are proved equivalent to their patched RTL, pass the scan shift,
-X, skew, utilization and frozen-table checks, and stay within 300 moved or
-resized cells. eco1 has had no whole sign-off run; a partial run of its
-frozen, equiv, structure and crossings checks and the timing group passed
-all twelve. The
-single `make signoff` call for all three revisions from a clean clone has not
-been made; the eco2 run was started by hand on the working build. Release 1.0
-is not made: the release runs of base and eco2 (`make signoff
-SIGNOFF_MODE=--release`) have not been run.
+The base revision's own checks are the X check after reset, the scan shift
+through all eight chains of 2,448 flops, skew and insertion delay over every
+flop and SRAM clock pin (with the project's own limits, since the
+specification sets none), the utilization, floorplan and routed-design
+checks, the ECO room check and the partial-sum pipeline's unit testbench,
+which fires the same-address bypass that the block's own item order never
+reaches. The clock tree stays the tree builder's (run 007): trees with less
+insertion delay and clock power broke the sign-off command's 150 ps
+clock-pin slew at the typical corner.
+
+ECO revisions: both ECOs are patches under eco/ with their specification,
+model and testbench runs, and `make eco` lays each onto the routed database
+of the revision before it. Both route clean, meet setup and hold in both
+modes at both corners, are proved equivalent to their patched RTL, pass the
+scan shift, X, skew, utilization, frozen-table and partial-sum unit checks,
+and stay within 300 moved or resized cells (32 and 44). ECO 2's nine flops
+sit in the room kept by the capture unit's blanking logic, within 32 um of
+its middle, on the clk_core leaves there (run 009).
+
+Open: release 1.0. The base revision has its release run (SO8); eco2 has
+not, since a release run compares with a recorded one and SO10 is eco2's
+first record of this layout. The next step is `make signoff
+SIGNOFF_MODE=--release` in a clean clone, which makes the release runs of
+all three revisions; the commit that passes it will be named here as
+release 1.0.
 
 Known weaknesses, written down and not hidden:
 
-- ECO 2's nine flops sit where the logic they join lies (the counter about
-  650 um east of the blank flag, the field and sticky bit by the register
-  port), not in the room kept by the blanking logic, so they joined other
-  clk_core leaves than the ones that `make eco-density` counts.
 - Full resynthesis restructures the changed cones, so the ECO patches create
   about 400 cells each against the specification's 80 and 50 gates, and
   remove the old cones as dead logic.
@@ -99,8 +104,6 @@ Known weaknesses, written down and not hidden:
 - The equivalence check treats unknowns of the RTL as free, and proves the
   ECO netlists against their revision's synthesis, which is proved against
   the RTL (tools/README.rst).
-- The partial-sum unit testbench models the base revision's wrapping add and
-  is not run on the eco1 and eco2 sources.
 
 Building and testing
 --------------------
@@ -115,8 +118,9 @@ count and frozen table, abstract and constraint checks), the X check, the
 partial-sum unit testbench in both simulators with its bypass mutants, the
 sign-off command's function checks (lock, design, bench, coverage, mutants),
 the function steps of both ECO revisions (each revision's own testbench run
-fails on the RTL before it, and the whole testbench passes on its patched
-sources), the full-size flow through detailed routing with its gates and the
+fails on the RTL before it, the whole testbench passes on its patched
+sources, and the partial-sum unit testbench passes on them in both
+simulators and, for eco1, fails on the wrapping add before it), the full-size flow through detailed routing with its gates and the
 early sign-off run, equivalence of the routed netlist with the RTL, the scan
 shift, skew and utilization checks and the pin-order check, and ends with a
 count of passed and failed steps.
@@ -124,11 +128,12 @@ count of passed and failed steps.
 `make signoff` rebuilds the base layout to GDS, runs the own checks and the
 base revision's whole sign-off run with --record, and then, for eco1 and
 eco2 in turn, lays the change onto the routed database before it, proves
-it equivalent, runs the scan shift, X, skew, utilization and frozen-table
-checks and the revision's whole sign-off run. The ECO layouts and their
-sign-off runs are too long for CI and run only there. `make signoff
-SIGNOFF_MODE=--release` makes the release runs, which compare with the
-record. Other targets: `make flow`, `make layout` (GDS and pictures), `make
+it equivalent, runs the scan shift, frozen-table, partial-sum unit, X,
+skew and utilization checks and the revision's whole sign-off run. The ECO
+layouts and their sign-off runs are too long for CI and run only there.
+`make signoff SIGNOFF_MODE=--release` makes the release runs, which compare
+with the record; SIGNOFF_MODE_base, SIGNOFF_MODE_eco1 and SIGNOFF_MODE_eco2
+set one revision's mode alone. Other targets: `make flow`, `make layout` (GDS and pictures), `make
 eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
 sources under build/rev), `make eco-density`, `make handoff` (views for chip
 integration, see the Ilminster-CORR integration guide), `make function`,
