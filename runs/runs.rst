@@ -31,4 +31,7 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 010   b8427df   14       sign-off       0         0         +0.096      0         0      1,165,231    SO8, base: release run, SIGNOFF PASS
 010   b8427df   14       sign-off       0         0         +0.096      0         0      1,169,534    SO9, eco1: SIGNOFF PASS
 010   b8427df   14       sign-off       0         0         +0.095      0         0      1,173,409    SO10, eco2: SIGNOFF PASS
+011   549bbf5   14       sign-off       0         0         +0.096      0         0      1,165,231    SO11, base: release run, SIGNOFF PASS
+011   549bbf5   14       sign-off       0         0         +0.096      0         0      1,169,534    SO12, eco1: release run, SIGNOFF PASS
+011   549bbf5   14       sign-off       0         0         +0.095      0         0      1,173,409    SO13, eco2: release run, SIGNOFF PASS
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================

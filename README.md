@@ -14,7 +14,8 @@ synthesized cells and eleven SRAM macros, and is implemented flat as the level
 ![Routed layout](doc/images/layout.png)
 
 The picture (written by flow/picture.py from the routed GDS of the base
-revision, commit 0541c58, run SO5, the layout that run 010 rebuilt) shows
+revision, commit 0541c58, run SO5, the layout that runs 010 and 011 rebuilt
+byte for byte) shows
 group A's five SRAMs in the north row, group B's in the south row, the
 result buffer at the east end of the middle band, and the routed logic
 between them.
@@ -23,29 +24,29 @@ Targets and results
 -------------------
 
 The table compares the specification's targets with the measured figures.
-All sign-off figures come from one call, `make -k signoff
-SIGNOFF_MODE_base=--release`, in a clean clone of commit b8427df with an
-empty build folder (run 010): SO8 is the base revision's release run, which
-compared its figures with those that SO5 recorded (run 008) and passed, and
-SO10 is the eco2 revision's whole run. The flow's own figures come from the
-same layouts.
+All sign-off figures come from the release 1.0 call, `make -k signoff
+SIGNOFF_MODE=--release`, in a clean clone of commit 549bbf5 with an empty
+build folder (run 011): SO11 is the base revision's release run and SO13
+the eco2 revision's, each of which compared its figures with the committed
+record (SO5 for base, SO10 for eco2) and passed. The flow's own figures
+come from the same layouts.
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO8 slack | met; worst +0.377 ns | SO10 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO8 slack | met; worst +0.095 ns | SO10 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO8 slack | met; worst +3.669 ns (reset recovery) | SO10 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO8 sdc, clocks, slack | same constraints | SO10 sdc |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.6% routed, same outline and pins | utilization check; SO10 frozen |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO8 ir | 0.51% (9.2 mV) at 221 mW | SO10 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO8 bench | 4,987 cycles | SO10 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO8 size | 82,009 cells | SO10 size |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO11 slack | met; worst +0.377 ns | SO13 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO11 slack | met; worst +0.095 ns | SO13 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO11 slack | met; worst +3.669 ns (reset recovery) | SO13 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO11 sdc, clocks, slack | same constraints | SO13 sdc |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.6% routed, same outline and pins | utilization check; SO13 frozen |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO11 ir | 0.51% (9.2 mV) at 221 mW | SO13 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO11 bench | 4,987 cycles | SO13 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO11 size | 82,009 cells | SO13 size |
 | Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.747 ns left after ECO 1 | 009 |
 | ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
 | ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, on leaves whose drivers are 42 to 59 um from the new flops | 009 |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO8 coverage | 99.1% lines, 98.4% branches | SO10 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO8 mutants | 29 of 30, 19 of 20 in control | SO10 mutants |
-| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 44 (ECO 2) | 009, 010 |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | SO11 coverage | 99.1% lines, 98.4% branches | SO13 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO11 mutants | 29 of 30, 19 of 20 in control | SO13 mutants |
+| Cells moved or resized by each ECO | at most 300 | | | 32 (ECO 1), 44 (ECO 2) | 009, 011 |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
@@ -58,13 +59,17 @@ size row still reports against the specification's planned 83,000.
 What is closed and what is open
 -------------------------------
 
-All three revisions are signed off from one `make signoff` call in a clean
-clone (run 010), each with the lock check comparing the locked limits:
-base by its release run SO8 (SIGNOFF PASS, all sixteen recorded figures
-equal to SO5's), eco1 by SO9 and eco2 by SO10 (SIGNOFF PASS), both with
---record. signoff/pending is empty. The base layout rebuilt from the
-clone is the one that SO5 signed off, byte for byte, and the eco1 and
-eco2 layouts equal those of the working build.
+Release 1.0 is commit 549bbf5 (tag release-1.0). From a clean clone of it,
+beside the locked limits, one `make -k signoff SIGNOFF_MODE=--release`
+call rebuilt all three revisions to GDS, ran every own check and gave
+SIGNOFF PASS in the release runs of base (SO11), eco1 (SO12) and eco2
+(SO13), each comparing its figures with the committed record and the
+locked limits (run 011). The base, eco1 and eco2 routed DEFs it wrote
+are byte for byte those that runs 008 to 010 signed off. A second clean
+clone of the same commit built the hand-off views of base and eco2
+(`make handoff`), whose abstract and constraint checks pass. The commits
+after 549bbf5 change only run records and this README. signoff/pending is
+empty: nothing stands open against a target.
 
 The base revision's own checks are the X check after reset, the scan shift
 through all eight chains of 2,448 flops, skew and insertion delay over every
@@ -85,20 +90,19 @@ and stay within 300 moved or resized cells (32 and 44). ECO 2's nine flops
 sit in the room kept by the capture unit's blanking logic, within 32 um of
 its middle, on the clk_core leaves there (run 009).
 
-Open: release 1.0. The base revision has its release run (SO8); eco2 has
-not, since a release run compares with a recorded one and SO10 is eco2's
-first record of this layout. The next step is `make signoff
-SIGNOFF_MODE=--release` in a clean clone, which makes the release runs of
-all three revisions; the commit that passes it will be named here as
-release 1.0.
-
 Known weaknesses, written down and not hidden:
 
 - Full resynthesis restructures the changed cones, so the ECO patches create
   about 400 cells each against the specification's 80 and 50 gates, and
   remove the old cones as dead logic.
-- Three mutants survive; each changes only clock-gate enables or a
-  sample-buffer word that is always rewritten before it is read. The
+- Three mutants survive in base and eco1, two in eco2 (SO11 to SO13). One
+  inverts a term of an engine's clock-gate enable; one stops the skip of an
+  all-zero sample, whose terms are zero either way; one leaves the capture
+  write enable out of the core reset, which gives at most one more write
+  to a sample-buffer word that is rewritten before it is read (and the
+  specification leaves SRAM contents undefined after a core reset). No
+  port shows them in the testbench's runs, and no test that kills them was
+  found; that they are equivalent at the ports is argued, not proved. The
   sign-off command's mutants cannot reach the partial-sum unit testbench,
   which stands in for the bypass (`make test-psum-unit`).
 - The equivalence check treats unknowns of the RTL as free, and proves the
