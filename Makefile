@@ -621,6 +621,24 @@ check-pin-order:
 test-handoff-checks:
 	python3 -m unittest discover -s tests -p 'test_check_abstract.py'
 
+# Hold from every data input at ff on the written views, as chip integration
+# would time them: netlist, ff parasitics and the model's constraints.
+HOLD_CORNER ?= ff_n40C_1v95
+HOLD_LIB    ?= $(FAST_LIB)
+HOLD_REPORT  = $(HANDOFF_DIR)/logs/hold_$(HOLD_CORNER).log
+
+.PHONY: handoff-hold
+handoff-hold:
+	HOLD_LIBS="$(HOLD_LIB) $(SRAM_LIBS)" HOLD_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+	  HOLD_SDC=$(HANDOFF_DIR)/work/$(DESIGN_TOP)_func_$(HOLD_CORNER)_model.sdc \
+	  HOLD_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HOLD_CORNER).spef \
+	  $(OPENSTA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_hold.tcl > $(HOLD_REPORT) 2>&1 \
+	  || { echo "handoff-hold: timing session failed, see $(HOLD_REPORT)"; exit 1; }
+	@grep -q '^handoff_hold: [0-9]* inputs timed' $(HOLD_REPORT) \
+	  || { echo "handoff-hold: session did not finish, see $(HOLD_REPORT)"; exit 1; }
+	@grep '^handoff_hold: ' $(HOLD_REPORT) | head -6
+	@grep '^handoff_hold: \(worst\|[0-9]\)' $(HOLD_REPORT)
+
 # ----------------------------------------------------------------------------
 # ECO layout
 # ----------------------------------------------------------------------------
