@@ -40,4 +40,8 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 014   f142acb   14       sign-off       0         0         +0.095      n/a       n/a    n/a          eco2 partial: frozen fails on 3 in-place resizes
 014   0ba12be   14       sign-off       0         0         +0.096      0         0      1,166,873    SO14, eco1: recorded, SIGNOFF PASS
 014   4e8d371   14       sign-off       0         0         +0.095      0         0      1,168,884    SO15, eco2: recorded, SIGNOFF PASS, +0.094
+015   058e7a1   14       sign-off       0         0         +0.096      0         0      1,165,231    SO16, base: release run, SIGNOFF PASS
+015   058e7a1   14       sign-off       0         0         +0.096      0         0      1,166,873    SO17, eco1: release run, SIGNOFF PASS
+015   058e7a1   14       sign-off       0         0         +0.095      0         0      1,168,884    SO18, eco2: release run, SIGNOFF PASS
+015   058e7a1   14       hand-off       n/a       n/a       +0.014 ff   n/a       n/a    n/a          base and eco2 views, hold from reg_addr[4]
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
