@@ -328,14 +328,17 @@ and the hold uncertainty 0.05 ns, with a 5% derate on cells and nets (10% on
 the SRAMs). Each input is driven by a ``sky130_fd_sc_hd__buf_2`` and each
 port loaded with 20 fF.
 
-The minimum delays of 0 are tight at the fast corner. The hand-off views
-of release 1.0 (commit 549bbf5, run 011) were timed in OpenSTA with their
-ff netlist and parasitics and the timing model's constraints, which have no
-drivers on the ports (run 013). The smallest hold slack of any path is on
-an input, 0.014 ns at ``reg_addr[4]``, followed by 0.020 ns at
-``reg_wdata[6]``, in both base and eco2. ``reg_wdata[10]`` has 0.063 ns,
-and ``tm_strobe`` 0.161 ns in base and 0.112 ns in eco2. The chip must not
-let an input change before the block's mean clock arrival.
+The minimum delays of 0 are tight at the fast corner. ``make
+handoff-hold`` times the written views in a plain OpenSTA session with the
+netlist, the ff parasitics and the timing model's constraints, which have
+no drivers on the ports, and prints the worst hold path from every data
+input. On the hand-off views of release 1.1 (commit 058e7a1, run 015) the
+smallest hold slack of any path is on an input, 0.014 ns at
+``reg_addr[4]``, followed by 0.020 ns at ``reg_wdata[6]``, in both base and
+eco2. ``reg_wdata[10]`` has 0.063 ns, and ``tm_strobe`` 0.161 ns in base
+and 0.093 ns in eco2. The resets, ``test_mode``, ``scan_en`` and
+``scan_in`` have no hold check in func mode. The chip must not let an
+input change before the block's mean clock arrival.
 
 8 Resets and firmware
 =====================
@@ -383,29 +386,28 @@ check and the rising one from the sign-off runs. The skew check reports it
 at ss and ff without a limit. The sign-off command's clock-pin slew limit of
 150 ps at the typical corner counts flop and latch pins only, and 9 of the
 11 SRAM pins are above it there. The worst pin in every case is
-``u_rb.u_macro/clk0``. The eco2 columns belong to the layout of run 009.
-The ECOs leave the clock tree and the SRAMs as they are, and the skew check
-of the run 014 eco2 layout gives 0.207 to 0.323 ns at ss and 0.093 to
-0.141 ns at ff.
+``u_rb.u_macro/clk0``. All columns come from the release 1.1 call (run
+015) on the base layout and the eco2 layout of run 014. The ECOs leave the
+clock tree and the SRAMs as they are.
 
 .. list-table:: Table 9. SRAM clock-pin slew
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Corner
-     - Skew check, base and eco2 (run 013)
-     - Sign-off, base (SO11)
-     - Sign-off, eco2 (SO13)
+     - Skew check, base and eco2 (run 015)
+     - Sign-off, base (SO16)
+     - Sign-off, eco2 (SO18)
    * - ss_100C_1v60
-     - 0.207 to 0.323 ns, 0.205 to 0.323 ns
+     - 0.207 to 0.323 ns, both
      - 0.198 to 0.312 ns
-     - 0.197 to 0.312 ns
+     - 0.198 to 0.312 ns
    * - tt_025C_1v80
      - not analysed
      - 0.122 to 0.190 ns
-     - 0.121 to 0.190 ns
+     - 0.122 to 0.190 ns
    * - ff_n40C_1v95
-     - 0.092 to 0.141 ns, both
+     - 0.092 to 0.141 ns, 0.093 to 0.141 ns
      - 0.089 to 0.139 ns
      - 0.089 to 0.139 ns
 
@@ -431,8 +433,8 @@ eco2, which is the base behaviour.
 Table 10 gives the figures of the eco2 layout of run 014 (ECO 2 laid from
 its added logic on the eco1 layout of the same run, with the nine new flops
 in the room by the capture unit) beside the base layout of run 008. Slack is
-given twice. The sign-off figures come from the release run SO11 of base
-(run 011) and the recorded run SO15 of eco2 (run 014), and bind. The flow's
+given twice. The sign-off figures come from the release runs SO16 of base
+and SO18 of eco2 (run 015), and bind. The flow's
 routed timing extracts the wires with the router's own extraction, which
 gives about 10% more wire capacitance than the sign-off command's, and so
 reads lower slack on long wires (run 013). On eco2's register read select,
@@ -445,19 +447,19 @@ the worst path of both timers, the gap is 0.07 ns.
    * - Figure
      - base
      - eco2
-   * - Worst setup, func, ss, sign-off (SO11, SO15)
+   * - Worst setup, func, ss, sign-off (SO16, SO18)
      - +0.382 ns
      - +0.094 ns
    * - Worst setup, func, ss, flow (runs 008, 014)
      - +0.342 ns
      - +0.021 ns
-   * - Worst hold, func, ff, sign-off (SO11, SO15)
+   * - Worst hold, func, ff, sign-off (SO16, SO18)
      - +0.096 ns
      - +0.095 ns
    * - Worst hold, func, ff, flow (runs 008, 014)
      - +0.098 ns
      - +0.098 ns
-   * - Worst setup, shift, ss, sign-off (SO11, SO15)
+   * - Worst setup, shift, ss, sign-off (SO16, SO18)
      - +4.576 ns
      - +3.499 ns
    * - Worst setup, shift, ss, flow (runs 008, 014)
@@ -477,8 +479,9 @@ The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco
 REV=eco2``. Their timing models and netlists differ from base; the abstract,
 the pin order and the SRAM views are the same. The eco2 views of release
-1.0 (run 011) and their figures in section 7 belong to the eco2 layout of
-run 009. The views of the run 014 layout were built once in the working
-build folder at commit 4d19134, where the abstract, constraint and pin-order
-checks pass and ``res_valid``'s clock-to-output is 5.62 ns at ss against
-1.97 ns at ff. Release 1.1 builds them again from a clean clone.
+1.1 (run 015) belong to the eco2 layout of run 014 and were built from a
+clean clone of commit 058e7a1: the abstract, constraint and pin-order checks
+pass, and ``res_valid``'s clock-to-output in the smallest table entry is
+5.62 ns at ss, 3.02 ns at tt and 1.97 ns at ff, within 0.1 ps of base.
+Release 1.0's eco2 views (run 011) belong to the eco2 layout of run 009 and
+are replaced.
