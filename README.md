@@ -14,8 +14,8 @@ synthesized cells and eleven SRAM macros, and is implemented flat as the level
 ![Routed layout](doc/images/layout.png)
 
 The picture (written by flow/picture.py from the routed GDS of the base
-revision, commit 0541c58, run SO5, the layout that runs 010 and 011 rebuilt
-byte for byte and that both ECOs are laid on) shows
+revision, commit 0541c58, run SO5, the layout that runs 010, 011 and 015
+rebuilt byte for byte and that both ECOs are laid on) shows
 group A's five SRAMs in the north row, group B's in the south row, the
 result buffer at the east end of the middle band, and the routed logic
 between them.
@@ -24,39 +24,39 @@ Targets and results
 -------------------
 
 The table compares the specification's targets with the measured figures.
-The base revision's layout figures come from its release run SO11 (release
-1.0, commit 549bbf5, run 011); its routed DEF is unchanged since, byte for
-byte. Its testbench figures come from run 012, which added the checks that
-catch every mutant. The eco2 figures come from SO15, the whole recorded
-sign-off run of the eco2 layout of run 014 (commit 4e8d371). The
+The base revision's figures come from its release run SO16 (release 1.1,
+commit 058e7a1, run 015), whose routed DEF is byte for byte that of SO5 and
+of release 1.0. The eco2 figures come from SO18, the release run of the
+eco2 layout of run 014 in the same call, which repeated the figures of its
+recorded run SO15 (commit 4e8d371). The
 flow's own figures come from the same layouts but from the router's
 extraction, which gives about 10% more wire capacitance than the sign-off
 command's, so the flow reads long-wire paths as slower (run 013).
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO11 slack | met; worst +0.094 ns | SO15 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO11 slack | met; worst +0.095 ns | SO15 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO11 slack | met; worst +3.499 ns (reset recovery) | SO15 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO11 sdc, clocks, slack | same constraints | SO15 sdc |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.4% routed, same outline and pins | utilization check; SO15 frozen |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO11 ir | 0.51% (9.2 mV) at 221 mW | SO15 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO11 bench | 4,987 cycles | SO15 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO11 size | 82,009 cells | SO15 size |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO16 slack | met; worst +0.094 ns | SO18 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO16 slack | met; worst +0.095 ns | SO18 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO16 slack | met; worst +3.499 ns (reset recovery) | SO18 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO16 sdc, clocks, slack | same constraints | SO18 sdc |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.4% routed, same outline and pins | utilization check; SO18 frozen |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO16 ir | 0.51% (9.2 mV) at 221 mW | SO18 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO16 bench | 4,987 cycles | SO18 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO16 size | 82,009 cells | SO18 size |
 | Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.617 ns left after ECO 1 (0.302 ns in the flow) | SO14 (014) |
 | ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
 | ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, on leaves whose drivers are 3 to 59 um from the new flops, which lie within 87 um of the room's middle | 014 |
 | ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 209 cells with buffers; ECO 2: 38 gates and 9 flops, 221 cells with buffers | 014 |
-| Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 7 resized, 4 of them also moved (ECO 2); none removed | SO14, SO15 frozen |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | 012 coverage | 99.1% lines, 98.6% branches | SO15 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 012 mutants | 30 of 30, 20 of 20 in control | SO15 mutants |
+| Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 7 resized, 4 of them also moved (ECO 2); none removed | SO17, SO18 frozen |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO18 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 mutants | 30 of 30, 20 of 20 in control | SO18 mutants |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
 area at 54% starting utilization and 1.6:1. Figures that involve the SRAMs
 rest on the kit's typical-only view and are estimates, as are power and IR
 drop, and the SRAM clock pins see 0.09 to 0.32 ns of slew, beyond the
-view's 0.04 ns tables (run 013). The locked limits' 166,000 cells are a
+view's 0.04 ns tables (run 015). The locked limits' 166,000 cells are a
 ceiling at twice the planned size, because synthesis settings alone move
 the count by about half, and the size row still reports against the
 specification's planned 83,000.
@@ -64,29 +64,24 @@ specification's planned 83,000.
 What is closed and what is open
 -------------------------------
 
-Release 1.0 is commit 549bbf5, which the repository holds without a tag.
-From a clean clone of it, beside the locked limits, one `make -k signoff
-SIGNOFF_MODE=--release` call rebuilt all three revisions to GDS, ran every
-own check and gave SIGNOFF PASS in the release runs of base (SO11), eco1
-(SO12) and eco2 (SO13) (run 011), and a second clean clone built the
-hand-off views of base and eco2.
+Release 1.1 is commit 058e7a1, which the repository holds without a tag
+(release 1.0 was commit 549bbf5). From a clean clone of it, beside the
+locked limits, one `make -k signoff SIGNOFF_MODE=--release` call rebuilt
+the base layout to GDS, laid both ECOs onto it, ran every own check and
+gave SIGNOFF PASS in the release runs of base (SO16), eco1 (SO17) and eco2
+(SO18), and a second clean clone built and checked the hand-off views of
+base and eco2 (run 015). All three routed DEFs equal those of their
+records byte for byte.
 
-Since then both ECOs have been laid again, on the same base database, from
-their added logic alone (run 014): ECO 1 creates 209 cells and changes no
-existing cell, ECO 2 creates 221 cells, 9 of them flops, and resizes 7.
-Their frozen tables come from the change records that the layout stage
-writes, and the generator fails on any change outside them. The recorded
-whole sign-off runs of the new layouts give SIGNOFF PASS: SO14 for eco1
-(commit 0ba12be) and SO15 for eco2 (commit 4e8d371), each with 30
-checks passed and the figures written to runs/signoff.csv. The testbench
-now catches every mutant in all three revisions (run 012).
+Release 1.1 lays both ECOs from their added logic alone, on the same base
+database (run 014): ECO 1 creates 209 cells and changes no existing cell,
+ECO 2 creates 221 cells, 9 of them flops, and resizes 7. Their frozen
+tables come from the change records that the layout stage writes, and the
+generator fails on any change outside them. The testbench catches every
+mutant in all three revisions (run 012).
 
-Open: release 1.1 is not made yet. It needs the release runs of base, eco1
-and eco2 from a clean clone in one `make -k signoff
-SIGNOFF_MODE=--release` call, the hand-off views of eco2 built again on its
-new layout (those in the integration guide are release 1.0's), and this
-README naming that commit. signoff/pending is empty: nothing stands open
-against a target.
+Open: nothing stands open against a target, and signoff/pending is empty.
+The weaknesses below stay.
 
 The base revision's own checks are the X check after reset, the scan shift
 through all eight chains of 2,448 flops, skew and insertion delay over every
@@ -123,6 +118,10 @@ Known weaknesses, written down and not hidden:
   clock-gate edge counts that catch two of the former survivors run on the
   RTL only, since gate-level simulation takes the clock gate from its
   library (run 012).
+- The ports' minimum input delays of 0 leave little hold slack at ff:
+  the hand-off views of release 1.1 give 0.014 ns from `reg_addr[4]` in
+  base and eco2 (`make handoff-hold`, run 015), and the chip must not let
+  an input change before the block's mean clock arrival.
 - The equivalence check treats unknowns of the RTL as free, and proves the
   ECO netlists against their revision's synthesis, which is proved against
   the RTL (tools/README.rst).
@@ -158,7 +157,8 @@ with the record; SIGNOFF_MODE_base, SIGNOFF_MODE_eco1 and SIGNOFF_MODE_eco2
 set one revision's mode alone. Other targets: `make flow`, `make layout` (GDS and pictures), `make
 eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
 sources under build/rev), `make eco-density`, `make handoff` (views for chip
-integration, see the Ilminster-CORR integration guide), `make function`,
+integration, see the Ilminster-CORR integration guide), `make handoff-hold`
+(hold slack from every input on the written views at ff), `make function`,
 `make cases` (regenerates the test cases from the model).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
