@@ -2,6 +2,7 @@
 # test_eco_patch.py : ECO patch from added logic on a small block
 # ----------------------------------------------------------------------------
 
+import os
 import pathlib
 import subprocess
 import sys
@@ -10,20 +11,31 @@ import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "eco_patch"
-LIBERTY = "/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 
 
 class EcoPatch(unittest.TestCase):
+    # The slow Liberty comes from the Makefile (make test-eco-patch), and the
+    # tests fail without it rather than skip.
+    def setUp(self):
+        self.liberty = os.environ.get("SLOW_LIB", "")
+        if not self.liberty:
+            self.fail("SLOW_LIB is not set; run the tests through make test-eco-patch")
+        if not pathlib.Path(self.liberty).is_file():
+            self.fail(f"SLOW_LIB names no file: {self.liberty}")
+        work = tempfile.TemporaryDirectory()
+        self.addCleanup(work.cleanup)
+        self.work = pathlib.Path(work.name)
+
     def run_patch(self, connections):
-        folder = pathlib.Path(tempfile.mkdtemp())
-        path = folder / "connections.txt"
+        path = self.work / "connections.txt"
         path.write_text(connections)
         result = subprocess.run(
             [sys.executable, str(ROOT / "scripts" / "eco_patch.py"), "--logic", str(CASES / "added.v"),
-             "--connections", str(path), "--routed", str(CASES / "routed.v"), "--liberty", LIBERTY,
-             "--revision", "eco9", "--patch", str(folder / "patch.tcl"), "--report", str(folder / "patch.rpt")],
+             "--connections", str(path), "--routed", str(CASES / "routed.v"), "--liberty", self.liberty,
+             "--revision", "eco9", "--patch", str(self.work / "patch.tcl"), "--report", str(self.work / "patch.rpt")],
             capture_output=True, text=True)
-        patch = (folder / "patch.tcl").read_text() if (folder / "patch.tcl").exists() else ""
+        patch_file = self.work / "patch.tcl"
+        patch = patch_file.read_text() if patch_file.exists() else ""
         return result, patch
 
     def test_patch_takes_existing_nets(self):
