@@ -45,7 +45,11 @@ set_max_transition 0.75 [current_design]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
+# The sign-off command loads its helper before it reads these files. Every
+# other reader finds it in SIGNOFF_SDC_DIR, which the Makefile exports.
+if {[info commands at_mean_arrival] eq ""} {
+  source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]
+}
 
 set core_outside [at_mean_arrival clk_core]
 set reg_outside  [at_mean_arrival clk_reg]
