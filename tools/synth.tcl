@@ -58,7 +58,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# An SDC file may read only below a few folders, so the sign-off helper's
+# folder is opened to it. A missing helper would only give warnings there.
+set helper_dir $::env(SIGNOFF_SDC_DIR)
+if {![file isfile [file join $helper_dir sdc.tcl]]} {
+  error "synth: no sdc.tcl in SIGNOFF_SDC_DIR '$helper_dir'"
+}
+read_sdc -read_dir $helper_dir $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
 # Synthesis
