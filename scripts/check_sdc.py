@@ -25,10 +25,15 @@ def scan(path):
     return faults
 
 
+# The session gets none of the flow's variables, so that a written file that
+# still reads one fails here as it would at the chip.
+KEPT = ("PATH", "HOME", "LANG", "LC_ALL", "TMPDIR", "LD_LIBRARY_PATH")
+
+
 def read_alone(args, path):
     log = pathlib.Path(args.work) / f"{path.stem}.log"
-    env = dict(os.environ, CHECK_SDC=str(path), CHECK_NETLIST=args.netlist,
-               CHECK_LIBS=" ".join(args.liberty), DESIGN_TOP=args.top)
+    env = {name: os.environ[name] for name in KEPT if name in os.environ}
+    env.update(CHECK_SDC=str(path), CHECK_NETLIST=args.netlist, CHECK_LIBS=" ".join(args.liberty), DESIGN_TOP=args.top)
     with open(log, "w") as handle:
         result = subprocess.run(args.command + [str(SESSION)], env=env, stdout=handle, stderr=subprocess.STDOUT)
     text = log.read_text(errors="replace")

@@ -173,6 +173,17 @@ class Constraints(CheckTest):
         sdc = self.copy(self.SDC, "create_clock", "source /opt/signoff/sdc.tcl\ncreate_clock")
         self.assert_fail(self.check(sdc), "depends on other Tcl: 'source /opt/signoff/sdc.tcl'")
 
+    def test_guarded_helper(self):
+        guard = 'if {[info commands at_mean_arrival] eq ""} {\n  source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]\n}\n'
+        sdc = self.copy(self.SDC, "create_clock", guard + "create_clock")
+        self.assert_fail(self.check(sdc), "depends on other Tcl: 'if {[info commands at_mean_arrival]")
+
+    def test_flow_variable(self):
+        sdc = self.copy(self.SDC, "set_load 0.02", "set_load $::env(BLOCK_LOAD)")
+        os.environ["BLOCK_LOAD"] = "0.02"
+        self.addCleanup(os.environ.pop, "BLOCK_LOAD")
+        self.assert_fail(self.check(sdc), "BLOCK_LOAD")
+
     def test_helper_command(self):
         sdc = self.copy(self.SDC, "-clock clk [get_ports dout]", "{*}[at_mean_arrival clk] [get_ports dout]")
         self.assert_fail(self.check(sdc), "depends on other Tcl")
