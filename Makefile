@@ -27,6 +27,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export TYPICAL_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export FAST_LIB     ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 SRAM_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -129,6 +130,7 @@ place: floorplan
 export ROUTE_THREADS ?= 8
 
 export RCX_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export RCX_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 CORNER_SETTINGS := $(STAGE_SETTINGS) FAST_LIB=$(FAST_LIB)
@@ -161,13 +163,18 @@ finish: route
 	  --settings $(STAGE_SETTINGS) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
 
-# Sign-off holds scan_en at 1 in shift mode, and so does this timing.
+# Sign-off holds scan_en at 1 in shift mode, and so does this timing. The
+# typical corner is timed in func mode only, for its parasitics, which the
+# skew check reads.
 routed-timing: finish
 	@$(STAMP) $(B)/stamps/routed_timing.stamp \
 	  --inputs $(B)/stamps/finish.stamp flow/setup.tcl flow/routed_timing.tcl $(SDC_FILES) \
 	  --settings $(CORNER_SETTINGS) RCX_RULES_MAX=$(RCX_RULES_MAX) RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	       TYPICAL_LIB=$(TYPICAL_LIB) RCX_RULES_NOM=$(RCX_RULES_NOM) \
 	  -- TIMING_MODE=func TIMING_CORNER=ss_100C_1v60 \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/9_timing_func_ss_100C_1v60.log flow/routed_timing.tcl \
+	     '&&' TIMING_MODE=func TIMING_CORNER=tt_025C_1v80 \
+	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/9_timing_func_tt_025C_1v80.log flow/routed_timing.tcl \
 	     '&&' TIMING_MODE=func TIMING_CORNER=ff_n40C_1v95 \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/9_timing_func_ff_n40C_1v95.log flow/routed_timing.tcl \
 	     '&&' TIMING_MODE=shift TIMING_CORNER=ss_100C_1v60 SCAN_EN_LEVEL=1 \
@@ -289,9 +296,6 @@ signoff-eco1 signoff-eco2: signoff-%:
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
 # of the capture unit's blanking logic, timed at the typical corner.
-export TYPICAL_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-export RCX_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-
 eco-room: finish
 	@$(STAMP) $(B)/stamps/eco_room.stamp \
 	  --inputs $(B)/stamps/finish.stamp flow/setup.tcl flow/eco_room.tcl constraints/func.sdc constraints/common.sdc \

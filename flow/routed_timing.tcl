@@ -14,12 +14,17 @@ file mkdir $reports
 # Corner, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# Slow cells with maximum RC, fast cells with minimum RC. The SRAMs have a
-# typical view only.
+# Slow cells with maximum RC, typical with nominal, fast with minimum. The
+# SRAMs have a typical view only.
 switch $corner {
   ss_100C_1v60 {
     set cells $::env(SLOW_LIB)
     set rules $::env(RCX_RULES_MAX)
+  }
+  tt_025C_1v80 {
+    read_liberty $::env(TYPICAL_LIB)
+    set cells $::env(TYPICAL_LIB)
+    set rules $::env(RCX_RULES_NOM)
   }
   ff_n40C_1v95 {
     read_liberty $::env(FAST_LIB)
