@@ -288,7 +288,7 @@ signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) -s frozen-except-check REV=$*
 	$(MAKE) -s eco-psum-unit REV=$*
 	$(MAKE) -s xcheck BUILD=$(BUILD)/$* RTL_FILES="$$(ls $(BUILD)/rev/$*/rtl/*.sv | tr '\n' ' ')"
-	$(MAKE) -s skew BUILD=$(BUILD)/$* SKEW_STAGE=8_final
+	$(MAKE) -s skew BUILD=$(BUILD)/$* SKEW_STAGE=8_final SKEW_REV=$*
 	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
 	  UTILIZATION_PLAN=$(LAYOUT_DIR)/floorplan_plan.tcl
 	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE_$*) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
@@ -466,12 +466,12 @@ SCAN_NETLIST := $(LAYOUT_DIR)/$(SCAN_STAGE).v
 SCAN_WRITE   := scan-netlist
 endif
 
-# Clock arrival over every sink and SRAM clock-pin slew, at both corners
+# Clock arrival over every sink and SRAM clock-pin slew, at all three corners
 SKEW_STAGE   ?= 6_cts
 SKEW_DEF     ?= $(LAYOUT_DIR)/$(SKEW_STAGE).def
 SKEW_DIR     := $(CHECK_DIR)/skew
 SKEW_SRAMS   ?= 11
-SKEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SKEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Extracted parasitics of the stage serve where they exist, and wires are
 # estimated from placement otherwise.
@@ -483,14 +483,30 @@ SKEW_SPEF ?= $(foreach corner,$(SKEW_CORNERS),$(if $(wildcard $(LAYOUT_DIR)/$(SK
 # period, the margin that the plan keeps between placement and routing; the
 # routed tree of run 003 shows 0.375 ns at ss with extracted wires. Insertion
 # is held about a fifth above that tree (5.07 ns ss, 1.86 ns ff for clk_core;
-# 1.57 and 0.60 ns for clk_reg), so that a growing tree shows. Clock-gate pins
-# sit one level up and arrive early by design, so they are reported but not
-# judged for skew. The SRAM clock-pin slew is reported against the end of the
-# SRAM view's tables and has no limit, because the typical-only view gives no
-# range that a layout could be held to.
+# 1.57 and 0.60 ns for clk_reg), so that a growing tree shows. Run 003 did
+# not time tt, so there insertion is held a fifth above the routed base
+# layout of release 1.1 (2.55 ns for clk_core, 0.68 ns for clk_reg). Clock-gate
+# pins sit one level up and arrive early by design, so they are reported but
+# not judged for skew.
 SKEW_LIMITS ?= --max-skew clk_core=0.48 --max-skew clk_reg=0.48 \
-               --max-insertion clk_core@ss_100C_1v60=6.00 --max-insertion clk_core@ff_n40C_1v95=2.20 \
-               --max-insertion clk_reg@ss_100C_1v60=1.90  --max-insertion clk_reg@ff_n40C_1v95=0.72
+               --max-insertion clk_core@ss_100C_1v60=6.00 --max-insertion clk_core@tt_025C_1v80=3.05 \
+               --max-insertion clk_core@ff_n40C_1v95=2.20 \
+               --max-insertion clk_reg@ss_100C_1v60=1.90  --max-insertion clk_reg@tt_025C_1v80=0.81 \
+               --max-insertion clk_reg@ff_n40C_1v95=0.72
+
+# SRAM clock-pin slew at tt, per revision. Base and both ECOs are held to the
+# 150 ps that sign-off sets for flop clock pins, the low-power revision to
+# 0.08 ns. Every corner reports the slew against the end of the SRAM view's
+# tables (0.04 ns) too, beyond which the view is extrapolated.
+SKEW_REV                ?= base
+SKEW_SRAM_SLEW_MAX_base ?= 0.150
+SKEW_SRAM_SLEW_MAX_eco1 ?= 0.150
+SKEW_SRAM_SLEW_MAX_eco2 ?= 0.150
+SKEW_SRAM_SLEW_MAX_lp   ?= 0.080
+SKEW_SRAM_SLEW_MAX      ?= $(SKEW_SRAM_SLEW_MAX_$(SKEW_REV))
+
+# Rows named skew-REV there leave a revision's listed misses open.
+SKEW_PENDING ?= signoff/pending
 
 # Utilization of any placed or routed DEF
 UTILIZATION_DEF   ?= $(LAYOUT_DIR)/placed.def
@@ -515,11 +531,17 @@ scan-shift: $(SCAN_WRITE)
 	  --file-list $(SCAN_DIR)/files.f --work $(SCAN_DIR) \
 	  -- $(call SIM_GATE_FOUR_STATE,$(SCAN_DIR)/files.f,scan_shift_tb)
 
+# A miss that the pending list holds leaves the check open (status 3): the
+# target says so and succeeds, so that make signoff goes on to the next step.
 skew:
-	python3 scripts/check_skew.py --def $(SKEW_DEF) \
-	  --corner ss_100C_1v60 $(SLOW_LIB) $(SRAM_LIBS) --corner ff_n40C_1v95 $(FAST_LIB) $(SRAM_LIBS) \
-	  $(foreach entry,$(SKEW_SPEF),--spef $(entry)) \
-	  --srams $(SKEW_SRAMS) $(SKEW_LIMITS) --work $(SKEW_DIR) -- $(TIMING_RUN)
+	@python3 scripts/check_skew.py --def $(SKEW_DEF) \
+	  --corner ss_100C_1v60 $(SLOW_LIB) $(SRAM_LIBS) --corner tt_025C_1v80 $(TYPICAL_LIB) $(SRAM_LIBS) \
+	  --corner ff_n40C_1v95 $(FAST_LIB) $(SRAM_LIBS) $(foreach entry,$(SKEW_SPEF),--spef $(entry)) \
+	  --srams $(SKEW_SRAMS) $(SKEW_LIMITS) --max-sram-slew tt_025C_1v80=$(SKEW_SRAM_SLEW_MAX) \
+	  --pending $(SKEW_PENDING) --name skew-$(SKEW_REV) --work $(SKEW_DIR) -- $(TIMING_RUN); \
+	status=$$?; \
+	if [ $$status -eq 3 ]; then echo "skew: OPEN (listed in $(SKEW_PENDING): $$(cat $(SKEW_DIR)/open.txt))"; \
+	else exit $$status; fi
 
 utilization:
 	python3 scripts/check_floorplan.py --utilization-only --def $(UTILIZATION_DEF) --plan $(UTILIZATION_PLAN) \

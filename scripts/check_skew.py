@@ -14,6 +14,9 @@ import time
 
 KINDS = ("register", "gate", "sram")
 
+# Exit status when every miss stands on the pending list
+OPEN = 3
+
 
 class Failure(Exception):
     pass
@@ -98,16 +101,21 @@ def table_edge(libraries):
     return min(edges.values())
 
 
-def sram_slew(corner, sinks, edge):
+def sram_slew(corner, sinks, edge, limit):
     srams = [s for s in sinks if s["kind"] == "sram"]
     if not srams:
         return None, []
     missing = [s["pin"] for s in srams if s["slew"] is None]
     if missing:
-        return None, [f"{corner}: {len(missing)} SRAM clock pins have no transition, such as {missing[0]}"]
+        return None, [(None, f"{corner}: {len(missing)} SRAM clock pins have no transition, such as {missing[0]}")]
     worst = max(srams, key=lambda s: s["slew"])
     beyond = sum(1 for s in srams if s["slew"] > edge)
-    return (len(srams), min(s["slew"] for s in srams), worst["slew"], worst["pin"], edge, beyond), []
+    misses = []
+    if limit is not None and worst["slew"] > limit:
+        over = sum(1 for s in srams if s["slew"] > limit)
+        misses.append((f"sram_slew/{corner}", f"{corner}: SRAM clock-pin slew {worst['slew']:.3f} ns at {worst['pin']} "
+                                              f"exceeds {limit:.3f} ns, {over} of {len(srams)} pins over"))
+    return (len(srams), min(s["slew"] for s in srams), worst["slew"], worst["pin"], edge, beyond, limit), misses
 
 
 # ----------------------------------------------------------------------------
@@ -132,26 +140,38 @@ def limit_for(limits, clock, corner):
     return limits.get((clock, corner), limits.get((clock, "*")))
 
 
+def corner_limits(entries, option):
+    """CORNER=NS."""
+    limits = {}
+    for entry in entries:
+        corner, _, value = entry.partition("=")
+        try:
+            limits[corner] = float(value)
+        except ValueError:
+            raise Failure(f"{option} {entry}: not CORNER=NS")
+    return limits
+
+
 def judge(args, corner, sinks, skew_limits, insertion_limits):
     misses = []
     unclocked = [s["pin"] for s in sinks if not s["clocks"] or s["early"] is None or s["late"] is None]
     if unclocked:
-        misses.append(f"{corner}: {len(unclocked)} clock pins have no clock arrival, such as {unclocked[0]}")
+        misses.append((None, f"{corner}: {len(unclocked)} clock pins have no clock arrival, such as {unclocked[0]}"))
     shared = [s["pin"] for s in sinks if len(s["clocks"]) > 1]
     if shared:
-        misses.append(f"{corner}: {len(shared)} clock pins are reached by more than one clock, such as {shared[0]}")
+        misses.append((None, f"{corner}: {len(shared)} clock pins are reached by more than one clock, such as {shared[0]}"))
     srams = [s for s in sinks if s["kind"] == "sram"]
     if not srams:
-        misses.append(f"{corner}: no SRAM clock pin found")
+        misses.append((None, f"{corner}: no SRAM clock pin found"))
     elif args.srams is not None and len(srams) != args.srams:
-        misses.append(f"{corner}: {len(srams)} SRAM clock pins found, {args.srams} expected")
+        misses.append((None, f"{corner}: {len(srams)} SRAM clock pins found, {args.srams} expected"))
 
     spreads = []
     verdicts = []
     for clock in args.clocks:
         own = [s for s in sinks if s["clocks"] == [clock] and s["late"] is not None and s["early"] is not None]
         if not own:
-            misses.append(f"{corner}: clock {clock} reaches no sink")
+            misses.append((None, f"{corner}: clock {clock} reaches no sink"))
             continue
         groups = [("all", own)] + [(kind, [s for s in own if s["kind"] == kind]) for kind in KINDS]
         for kind, members in groups:
@@ -161,7 +181,7 @@ def judge(args, corner, sinks, skew_limits, insertion_limits):
 
         judged = [s for s in own if s["kind"] in args.skew_sinks]
         if not judged:
-            misses.append(f"{corner}: clock {clock} reaches no {' or '.join(args.skew_sinks)} pin")
+            misses.append((None, f"{corner}: clock {clock} reaches no {' or '.join(args.skew_sinks)} pin"))
             continue
         skew = max(s["late"] for s in judged) - min(s["early"] for s in judged)
         insertion = max(s["late"] for s in own)
@@ -169,11 +189,12 @@ def judge(args, corner, sinks, skew_limits, insertion_limits):
         insertion_limit = limit_for(insertion_limits, clock, corner)
         verdicts.append((clock, skew, skew_limit, insertion, insertion_limit))
         if skew_limit is None or insertion_limit is None:
-            misses.append(f"{corner}: clock {clock} has no skew or insertion limit")
+            misses.append((None, f"{corner}: clock {clock} has no skew or insertion limit"))
         if skew_limit is not None and skew > skew_limit:
-            misses.append(f"{corner}: {clock} skew {skew:.3f} ns exceeds {skew_limit:.3f} ns")
+            misses.append((f"skew/{clock}/{corner}", f"{corner}: {clock} skew {skew:.3f} ns exceeds {skew_limit:.3f} ns"))
         if insertion_limit is not None and insertion > insertion_limit:
-            misses.append(f"{corner}: {clock} insertion delay {insertion:.3f} ns exceeds {insertion_limit:.3f} ns")
+            misses.append((f"insertion/{clock}/{corner}",
+                           f"{corner}: {clock} insertion delay {insertion:.3f} ns exceeds {insertion_limit:.3f} ns"))
     return spreads, verdicts, misses
 
 
@@ -189,10 +210,53 @@ def report(corner, spreads, verdicts, kinds, slews, handle):
         print(f"  {clock:<9} skew {skew:.3f} ns over {' and '.join(kinds)} pins (limit {limit(skew_limit)}), "
               f"insertion {insertion:.3f} ns (limit {limit(insertion_limit)})", file=handle)
     if slews is not None:
-        count, least, most, pin, edge, beyond = slews
-        print(f"  sram      clock pin slew {least:.3f} to {most:.3f} ns over {count} pins, worst {pin}; "
-              f"the view's tables end at {edge:.3f} ns, {beyond} of {count} pins beyond", file=handle)
+        count, least, most, pin, edge, beyond, slew_limit = slews
+        print(f"  sram      clock pin slew {least:.3f} to {most:.3f} ns over {count} pins, worst {pin} "
+              f"(limit {limit(slew_limit)}); the view's tables end at {edge:.3f} ns, {beyond} of {count} pins beyond",
+              file=handle)
     handle.flush()
+
+
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+
+
+def matches(pattern, name):
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
+def read_pending(path, name):
+    """Rows 'NAME:ITEM  reason' of this check's name, as (key, item, reason)."""
+    rows = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        row_name, _, item = key.partition(":")
+        if not matches(row_name, name):
+            continue
+        if not item:
+            raise Failure(f"{path}:{number}: {key} names no item, as in {name}:sram_slew/CORNER")
+        if len(reason.split()) < 3:
+            raise Failure(f"{path}:{number}: {key} needs its reason, in three words or more")
+        rows.append((key, item, reason.strip()))
+    return rows
+
+
+def sort_misses(misses, rows, complete):
+    """Splits the misses into open ones, each with the key that lists it, and failing ones."""
+    opened, failing = [], []
+    for item, text in misses:
+        key = next((key for key, pattern, _ in rows if item is not None and matches(pattern, item)), None)
+        if key is None:
+            failing.append(text)
+        else:
+            opened.append((key, text))
+    for key, pattern, _ in rows if complete else []:
+        if not any(item is not None and matches(pattern, item) for item, _ in misses):
+            failing.append(f"nothing fails under the pending row {key}: remove the row")
+    return opened, failing
 
 
 # ----------------------------------------------------------------------------
@@ -210,12 +274,16 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_reg"], help="clock ports")
     parser.add_argument("--max-skew", action="append", default=[], metavar="CLOCK[@CORNER]=NS")
     parser.add_argument("--max-insertion", action="append", default=[], metavar="CLOCK[@CORNER]=NS")
+    parser.add_argument("--max-sram-slew", action="append", default=[], metavar="CORNER=NS",
+                        help="worst SRAM clock-pin transition at a corner")
     parser.add_argument("--srams", type=int, help="SRAM clock pins expected")
     parser.add_argument("--skew-sinks", nargs="+", choices=KINDS, default=["register", "sram"],
                         help="kinds of clock pin over which skew is judged")
     parser.add_argument("--port-slew", type=float, default=0.15, help="transition at the clock ports, ns")
     parser.add_argument("--script", default=str(pathlib.Path(__file__).with_name("clock_skew.tcl")))
     parser.add_argument("--work", required=True, help="folder for arrival tables, logs and the report")
+    parser.add_argument("--pending", help="list of open items; misses listed there leave the check open, exit 3")
+    parser.add_argument("--name", default="skew", help="name of this check in the pending list")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- timing command that runs the script")
     args = parser.parse_args()
     if args.command[:1] == ["--"]:
@@ -226,12 +294,23 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     summary = work / "skew.rpt"
+    open_list = work / "open.txt"
+    open_list.unlink(missing_ok=True)
     misses = []
+    rows = []
+    complete = False
     try:
         if not pathlib.Path(args.def_file).is_file():
             raise Failure(f"no layout {args.def_file}")
         skew_limits = limit_table(args.max_skew, "--max-skew")
         insertion_limits = limit_table(args.max_insertion, "--max-insertion")
+        slew_limits = corner_limits(args.max_sram_slew, "--max-sram-slew")
+        names = [corner[0] for corner in args.corner]
+        for corner in slew_limits:
+            if corner not in names:
+                raise Failure(f"--max-sram-slew names {corner}, which is not timed here")
+        if args.pending:
+            rows = read_pending(args.pending, args.name)
         spefs = dict(entry.partition("=")[::2] for entry in args.spef)
         with open(summary, "w") as handle:
             for corner in args.corner:
@@ -241,19 +320,30 @@ def main():
                 edge = table_edge(libraries)
                 sinks, parasitics, seconds = measure(args, name, libraries, spefs.get(name))
                 spreads, verdicts, corner_misses = judge(args, name, sinks, skew_limits, insertion_limits)
-                slews, slew_misses = sram_slew(name, sinks, edge)
+                slews, slew_misses = sram_slew(name, sinks, edge, slew_limits.get(name))
+                if name in slew_limits and slews is None and not slew_misses:
+                    slew_misses.append((None, f"{name}: no SRAM clock-pin slew to hold to its limit"))
                 misses += corner_misses + slew_misses
                 for target in (sys.stdout, handle):
                     report(name, spreads, verdicts, args.skew_sinks, slews, target)
                 print(f"  {len(sinks)} sinks timed in {seconds:.0f} s, {parasitics}", flush=True)
+        complete = True
     except (Failure, OSError) as error:
-        misses.append(str(error))
+        misses.append((None, str(error)))
 
-    for miss in misses:
-        print(f"check_skew: MISS {miss}", file=sys.stderr)
-    if misses:
-        print(f"check_skew: FAIL, {len(misses)} misses", file=sys.stderr)
+    opened, failing = sort_misses(misses, rows, complete)
+    for key, text in opened:
+        print(f"check_skew: OPEN {text} (pending {key})")
+    for text in failing:
+        print(f"check_skew: MISS {text}", file=sys.stderr)
+    if failing:
+        print(f"check_skew: FAIL, {len(failing)} misses, {len(opened)} open", file=sys.stderr)
         return 1
+    if opened:
+        keys = sorted({key for key, _ in opened})
+        open_list.write_text(", ".join(keys) + "\n")
+        print(f"check_skew: OPEN, {len(opened)} misses listed as pending ({', '.join(keys)}), report {summary}")
+        return OPEN
     print(f"check_skew: all clocks within their limits, report {summary}")
     return 0
 

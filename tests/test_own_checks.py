@@ -16,8 +16,8 @@ SRAM_KIT = PDK_ROOT / "sky130A" / "libs.ref" / "sky130_sram_macros"
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 
-def run_make(target, **settings):
-    command = ["make", "-s", target, "THREADS=3"] + [f"{name}={value}" for name, value in settings.items()]
+def run_make(targets, **settings):
+    command = ["make", "-s", *targets.split(), "THREADS=3"] + [f"{name}={value}" for name, value in settings.items()]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
@@ -131,21 +131,95 @@ class Skew(CheckTest):
 
     LAYOUT = CASES / "skew" / "clocked.def"
     LOOSE = "--max-skew clk_core=1.0 --max-skew clk_reg=1.0 --max-insertion clk_core=3.0 --max-insertion clk_reg=3.0"
+    SLEW_ROW = "skew-base:sram_slew/tt_025C_1v80  SRAM clock pins slower than the limit"
 
     SRAM_LIB = SRAM_KIT / "lib" / f"{SRAM}_TT_1p8V_25C.lib"
 
-    def skew(self, layout=LAYOUT, limits=LOOSE, srams=1, sram_lib=SRAM_LIB):
-        return run_make("skew", CHECK_DIR=self.work / "run", SKEW_DEF=layout, SKEW_LIMITS=limits, SKEW_SRAMS=srams,
-                        SRAM_LEFS=SRAM_KIT / "lef" / f"{SRAM}.lef", SRAM_LIBS=sram_lib)
+    # The test layout's SRAM clock pin sees 0.513 ns at tt on estimated wires,
+    # so 0.600 ns passes it and the revisions' 0.150 ns does not.
+    def skew(self, layout=LAYOUT, limits=LOOSE, srams=1, sram_lib=SRAM_LIB, pending="", targets="skew", **settings):
+        listed = self.work / "pending"
+        listed.write_text(pending + "\n" if pending else "")
+        settings = {name: value for name, value in {"SKEW_SRAM_SLEW_MAX": "0.600", **settings}.items() if value is not None}
+        return run_make(targets, CHECK_DIR=self.work / "run", SKEW_DEF=layout, SKEW_LIMITS=limits, SKEW_SRAMS=srams,
+                        SRAM_LEFS=SRAM_KIT / "lef" / f"{SRAM}.lef", SRAM_LIBS=sram_lib, SKEW_PENDING=listed,
+                        **settings)
+
+    # Clock root buffer of the test layout weakened, so that every sink slows
+    def weak_root(self):
+        return self.copy(self.LAYOUT, "clkbuf_0_clk_core sky130_fd_sc_hd__clkbuf_4", "clkbuf_0_clk_core sky130_fd_sc_hd__clkbuf_1")
+
+    # Timing command that writes the arrival table given as text
+    def fake_timing(self, table):
+        script = self.work / "fake_timing.py"
+        script.write_text("import os, pathlib\n"
+                          f"pathlib.Path(os.environ['SKEW_OUT']).write_text({table!r})\n"
+                          "print('clock_skew: parasitics estimated from placement')\n")
+        return f"python3 {script}"
 
     def test_tree_within_limits(self):
         result = self.skew()
         self.assert_pass(result, "all clocks within their limits")
         for kind, count in (("all", 7), ("register", 5), ("gate", 1), ("sram", 1)):
             self.assertRegex(result[1], rf"clk_core\s+{kind}\s+{count}\s")
-        for corner in ("ss_100C_1v60", "ff_n40C_1v95"):
+        for corner, limit in (("ss_100C_1v60", "none"), ("tt_025C_1v80", "0.600"), ("ff_n40C_1v95", "none")):
             self.assertRegex(result[1], rf"corner {corner}\n(?:  .*\n)*?  sram +clock pin slew \d\.\d{{3}} to \d\.\d{{3}} ns "
-                                        r"over 1 pins, worst u_rb\.u_macro/clk0; the view's tables end at 0\.040 ns")
+                                        rf"over 1 pins, worst u_rb\.u_macro/clk0 \(limit {limit}\); "
+                                        r"the view's tables end at 0\.040 ns")
+
+    def test_sram_slew_over_limit(self):
+        limits = self.LOOSE.replace("clk_core=1.0", "clk_core=2.0")
+        result = self.skew(self.weak_root(), limits=limits)
+        self.assert_fail(result, "tt_025C_1v80: SRAM clock-pin slew 1.976 ns at u_rb.u_macro/clk0 exceeds 0.600 ns")
+        self.assertNotIn("ss_100C_1v60: SRAM", result[1])
+
+    def test_revision_limit(self):
+        self.assert_fail(self.skew(SKEW_SRAM_SLEW_MAX=None),
+                         "SRAM clock-pin slew 0.513 ns at u_rb.u_macro/clk0 exceeds 0.150 ns")
+
+    def test_revision_without_limit(self):
+        self.assert_fail(self.skew(SKEW_REV="other", SKEW_SRAM_SLEW_MAX=None), "--max-sram-slew tt_025C_1v80=: not CORNER=NS")
+
+    def test_slew_limit_at_untimed_corner(self):
+        limits = self.LOOSE + " --max-sram-slew tt_100C_1v80=0.150"
+        self.assert_fail(self.skew(limits=limits), "--max-sram-slew names tt_100C_1v80, which is not timed here")
+
+    def test_listed_miss_is_open(self):
+        result = self.skew(pending=self.SLEW_ROW, SKEW_SRAM_SLEW_MAX="0.150", targets="skew utilization",
+                           UTILIZATION_DEF=CASES / "utilization" / "routed.def",
+                           UTILIZATION_PLAN=CASES / "utilization" / "plan.tcl",
+                           UTILIZATION_LEFS=CASES / "utilization" / "cells.lef")
+        self.assert_pass(result, f"skew: OPEN (listed in {self.work / 'pending'}: skew-base:sram_slew/tt_025C_1v80)")
+        self.assertIn("check_skew: OPEN tt_025C_1v80: SRAM clock-pin slew 0.513 ns", result[1])
+        self.assertNotIn("all clocks within their limits", result[1])
+        self.assertIn("routed utilization 10.0 %", result[1])
+
+    def test_unlisted_miss_beside_listed_one(self):
+        limits = self.LOOSE + " --max-skew clk_core@ss_100C_1v60=0.05"
+        result = self.skew(limits=limits, pending=self.SLEW_ROW, SKEW_SRAM_SLEW_MAX="0.150")
+        self.assert_fail(result, "check_skew: FAIL, 1 misses, 1 open")
+        self.assertIn("ss_100C_1v60: clk_core skew", result[1])
+        self.assertNotRegex(result[1], r"(?m)^skew: OPEN")
+
+    def test_row_of_another_revision(self):
+        result = self.skew(pending=self.SLEW_ROW.replace("skew-base", "skew-eco1"), SKEW_SRAM_SLEW_MAX="0.150")
+        self.assert_fail(result, "exceeds 0.150 ns")
+
+    def test_row_over_nothing(self):
+        self.assert_fail(self.skew(pending=self.SLEW_ROW),
+                         "nothing fails under the pending row skew-base:sram_slew/tt_025C_1v80: remove the row")
+
+    def test_row_without_reason(self):
+        self.assert_fail(self.skew(pending="skew-base:sram_slew/tt_025C_1v80", SKEW_SRAM_SLEW_MAX="0.150"),
+                         "needs its reason")
+
+    def test_unparsed_arrival_line(self):
+        table = "sram\tu_rb.u_macro/clk0\tclk_core\t0.4\t0.5\tslow\nend\t1\n"
+        self.assert_fail(self.skew(TIMING_RUN=self.fake_timing(table)), "cannot read 'sram\tu_rb.u_macro/clk0")
+
+    def test_arrival_table_cut_short(self):
+        table = "sram\tu_rb.u_macro/clk0\tclk_core\t0.4\t0.5\t0.1\n"
+        self.assert_fail(self.skew(TIMING_RUN=self.fake_timing(table)), "arrivals_ss_100C_1v60.tsv ends early")
 
     def test_sram_view_without_tables(self):
         text = re.sub(r"index_1\s*\(\"[^\"]*\"\);", "", self.SRAM_LIB.read_text())
