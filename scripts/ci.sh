@@ -8,19 +8,29 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+opened=""
+output=$(mktemp)
+trap 'rm -f "$output"' EXIT
 
+# A step whose check left misses open on the pending list is counted as
+# neither passed nor failed, and is named at the end.
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name: pass ($((SECONDS - start)) s)"
-  else
+  "$@" 2>&1 | tee "$output"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -ne 0 ]; then
     failed=$((failed + 1))
     failures="$failures $name"
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  elif grep -q '^[a-z-]*: OPEN (listed in ' "$output"; then
+    opened="$opened $name"
+    echo "--- $name: OPEN ($((SECONDS - start)) s)"
+  else
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
   fi
 }
 
@@ -63,6 +73,9 @@ step utilization make -s utilization
 step handoff-checks make -s test-handoff-checks check-pin-order
 
 echo
+if [ -n "$opened" ]; then
+  echo "open steps, listed in signoff/pending:$opened"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "failed steps:$failures"
 fi
