@@ -382,10 +382,13 @@ SRAM clock pins see two to eight times that, so every arc of ``clk0`` (the
 checks of the SRAM inputs and the read data's clock-to-output) is
 extrapolated beyond its table. Table 9 gives the slew at the eleven
 ``clk0`` pins, the larger of the rising and falling transition from the skew
-check and the rising one from the sign-off runs. The skew check reports it
-at ss and ff without a limit. The sign-off command's clock-pin slew limit of
-150 ps at the typical corner counts flop and latch pins only, and 9 of the
-11 SRAM pins are above it there. The worst pin in every case is
+check and the rising one from the sign-off runs. The sign-off command's
+clock-pin slew limit of 150 ps at the typical corner counts flop and latch
+pins only, and 9 of the 11 SRAM pins are above it there. The skew check
+reports the slew at every corner and holds it to 0.150 ns at the typical
+corner, which every revision misses and which stands open. At tt on the
+routed base layout of release 1.1 it gives 0.127 to 0.194 ns, 9 pins over
+(commit 34bfff5). The worst pin in every case is
 ``u_rb.u_macro/clk0``. All columns come from the release 1.1 call (run
 015) on the base layout and the eco2 layout of run 014. The ECOs leave the
 clock tree and the SRAMs as they are.

@@ -80,31 +80,42 @@ tables come from the change records that the layout stage writes, and the
 generator fails on any change outside them. The testbench catches every
 mutant in all three revisions (run 012).
 
-Open: nothing stands open against a target, and signoff/pending is empty.
-The weaknesses below stay.
+Open: nothing stands open against a target of the specification. One own
+check stands open in all three revisions: the SRAM clock pins are slower at
+the typical corner than the skew check allows (first weakness below). It is
+listed in signoff/pending, so `make signoff` reports the skew check as open
+and goes on. The weaknesses below stay.
 
 The base revision's own checks are the X check after reset, the scan shift
 through all eight chains of 2,448 flops, skew and insertion delay over every
 flop and SRAM clock pin (with the project's own limits, since the
-specification sets none, and the SRAM clock-pin slew reported at ss and ff),
-the utilization, floorplan and routed-design checks, the ECO room check and
-the partial-sum pipeline's unit testbench, which fires the same-address
-bypass that the block's own item order never reaches. The clock tree stays
-the tree builder's (run 007): trees with less insertion delay and clock
-power broke the sign-off command's 150 ps clock-pin slew at the typical
-corner.
+specification sets none, and the SRAM clock-pin slew held to 0.150 ns at tt
+and reported at every corner), the utilization, floorplan and routed-design
+checks, the ECO room check and the partial-sum pipeline's unit testbench,
+which fires the same-address bypass that the block's own item order never
+reaches. The clock tree stays the tree builder's (run 007): trees with less
+insertion delay and clock power broke the sign-off command's 150 ps
+clock-pin slew at the typical corner.
 
 ECO revisions: both ECOs are patches under eco/ with their specification,
 model and testbench runs, and an added-logic module with its connections to
 the routed database. `make eco` lays each onto the routed database of the
 revision before it. Both route clean, meet setup and hold in both modes at
 all three corners, are proved equivalent to their patched RTL, and pass the
-scan shift, X, skew, utilization, frozen-table and partial-sum unit checks.
+scan shift, X, utilization, frozen-table and partial-sum unit checks, and
+the skew check but for the SRAM clock-pin slew at tt.
 ECO 2's nine flops sit in the room kept by the capture unit's blanking
 logic, on the clk_core leaves there.
 
 Known weaknesses, written down and not hidden:
 
+- The SRAM clock pins miss the skew check's own limit of 0.150 ns at the
+  typical corner in base, eco1 and eco2. The skew check at tt on the
+  routed base layout of release 1.1 (commit 34bfff5) gives 0.127 to
+  0.194 ns at the eleven `clk0` pins, 9 of them over the limit, and the
+  sign-off runs give 0.122 to 0.190 ns of rising slew in all three
+  revisions (run 015). The sign-off command's own 150 ps limit counts flop
+  and latch pins only, so its runs pass.
 - ECO 1's clamp needs one gate for each of the 128 partial-sum register
   inputs, so it is 152 gates against the estimate of 80, which is about
   what one of the two pipelines takes. ECO 2's flops sit 2.3 mm from the register port, as the plan
@@ -144,7 +155,8 @@ sources, and the partial-sum unit testbench passes on them in both
 simulators and, for eco1, fails on the wrapping add before it), the full-size flow through detailed routing with its gates and the
 early sign-off run, equivalence of the routed netlist with the RTL, the scan
 shift, skew and utilization checks and the pin-order check, and ends with a
-count of passed and failed steps.
+count of passed and failed steps. A step whose check stands open on
+signoff/pending counts in neither and is named before the count.
 
 `make signoff` rebuilds the base layout to GDS, runs the own checks and the
 base revision's whole sign-off run with --record, and then, for eco1 and
@@ -165,8 +177,11 @@ The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, KLayout, Python 3 and, for the ECO patch's proofs, Z3, and the
 synthesis, layout, simulation and equivalence tools that tools/README.rst
 lists with their versions and the step each runs. The PDK is sky130A with
-the sky130hd cells and the kit's sky130_sram_macros. `.ci/run` installs what
-the machine lacks and runs the test command.
+the sky130hd cells and the kit's sky130_sram_macros, found under PDK_ROOT
+(default /opt/pdk). The constraints source the sign-off command's SDC
+helper from SIGNOFF_SDC_DIR, which the Makefile takes from the folder
+above the bin folder of the `signoff` that PATH finds. `.ci/run` installs
+what the machine lacks and runs the test command.
 
 Repository
 ----------
