@@ -386,31 +386,33 @@ check and the rising one from the sign-off runs. The sign-off command's
 clock-pin slew limit of 150 ps at the typical corner counts flop and latch
 pins only, and 9 of the 11 SRAM pins are above it there. The skew check
 reports the slew at every corner and holds it to 0.150 ns at the typical
-corner, which every revision misses and which stands open. At tt on the
-routed base layout of release 1.1 it gives 0.127 to 0.194 ns, 9 pins over
-(commit 34bfff5). The worst pin in every case is
-``u_rb.u_macro/clk0``. All columns come from the release 1.1 call (run
-015) on the base layout and the eco2 layout of run 014. The ECOs leave the
-clock tree and the SRAMs as they are.
+corner, which 9 pins miss on the base layout. The ECOs keep that tree, so
+the miss stands open in every revision. The worst pin in every case is
+``u_rb.u_macro/clk0``. The sign-off columns come
+from the release 1.1 call (run 015) on the base layout and the eco2 layout
+of run 014. The skew check column is measured on the base layout of run
+008, which release 1.1 rebuilt byte for byte (run 015), and each entry names
+its source. No run record holds the skew check's figures of the eco2 layout
+of run 014. The ECOs leave the clock tree and the SRAMs as they are.
 
 .. list-table:: Table 9. SRAM clock-pin slew
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Corner
-     - Skew check, base and eco2 (run 015)
+     - Skew check, base
      - Sign-off, base (SO16)
      - Sign-off, eco2 (SO18)
    * - ss_100C_1v60
-     - 0.207 to 0.323 ns, both
+     - 0.207 to 0.323 ns (run 013)
      - 0.198 to 0.312 ns
      - 0.198 to 0.312 ns
    * - tt_025C_1v80
-     - not analysed
+     - 0.127 to 0.194 ns (commit 34bfff5)
      - 0.122 to 0.190 ns
      - 0.122 to 0.190 ns
    * - ff_n40C_1v95
-     - 0.092 to 0.141 ns, 0.093 to 0.141 ns
+     - 0.092 to 0.141 ns (run 013)
      - 0.089 to 0.139 ns
      - 0.089 to 0.139 ns
 
@@ -441,7 +443,9 @@ and SO18 of eco2 (run 015), and bind. The flow's
 routed timing extracts the wires with the router's own extraction, which
 gives about 10% more wire capacitance than the sign-off command's, and so
 reads lower slack on long wires (run 013). On eco2's register read select,
-the worst path of both timers, the gap is 0.07 ns.
+the worst path of both timers, the gap is 0.07 ns. No run record holds the
+skew check's figures of the eco2 layout of run 014 or of the base layout at
+ff, so the table gives the clock tree at ss for base alone.
 
 .. list-table:: Table 10. Base and eco2 layouts
    :header-rows: 1
@@ -465,18 +469,15 @@ the worst path of both timers, the gap is 0.07 ns.
    * - Worst setup, shift, ss, sign-off (SO16, SO18)
      - +4.576 ns
      - +3.499 ns
-   * - Worst setup, shift, ss, flow (runs 008, 014)
+   * - Worst setup, shift, ss, flow (runs 009, 014)
      - +4.431 ns
      - +3.297 ns
    * - Flops and scan chain lengths
      - 19,584, 8 x 2,448
      - 19,593, chain 0 2,457, others 2,448
-   * - clk_core insertion at ss and ff, skew check (runs 008, 014)
-     - 4.623 and 1.683 ns
-     - 4.633 and 1.685 ns (same tree, nine more sinks)
-   * - clk_core skew at ss and ff, skew check (runs 008, 014)
-     - 0.261 and 0.131 ns
-     - 0.270 and 0.133 ns
+   * - clk_core insertion and skew at ss, skew check (run 008)
+     - 4.623 and 0.261 ns
+     - not recorded (same tree, nine more sinks)
 
 The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco

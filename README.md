@@ -45,7 +45,7 @@ command's, so the flow reads long-wire paths as slower (run 013).
 | Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO16 size | 82,009 cells | SO18 size |
 | Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.617 ns left after ECO 1 (0.302 ns in the flow) | SO14 (014) |
 | ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
-| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, on leaves whose drivers are 3 to 59 um from the new flops, which lie within 87 um of the room's middle | 014 |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, whose flops lie at most 86.8 um from the room's middle | 015 |
 | ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 209 cells with buffers; ECO 2: 38 gates and 9 flops, 221 cells with buffers | 014 |
 | Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 7 resized, 4 of them also moved (ECO 2); none removed | SO17, SO18 frozen |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO18 coverage |
@@ -55,11 +55,11 @@ The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
 area at 54% starting utilization and 1.6:1. Figures that involve the SRAMs
 rest on the kit's typical-only view and are estimates, as are power and IR
-drop, and the SRAM clock pins see 0.09 to 0.32 ns of slew, beyond the
-view's 0.04 ns tables (run 015). The locked limits' 166,000 cells are a
-ceiling at twice the planned size, because synthesis settings alone move
-the count by about half, and the size row still reports against the
-specification's planned 83,000.
+drop, and the SRAM clock pins see 0.09 to 0.31 ns of rising slew in
+sign-off, beyond the view's 0.04 ns tables (run 015). The locked limits'
+166,000 cells are a ceiling at twice the planned size, because synthesis
+settings alone move the count by about half, and the size row still reports
+against the specification's planned 83,000.
 
 What is closed and what is open
 -------------------------------
