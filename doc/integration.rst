@@ -190,8 +190,9 @@ analysis. The grid itself is built by ``flow/pdn.tcl``.
 Static IR drop inside the block is limited to 3% (54 mV) on each rail,
 counted from these feed points. The drop of the chip's grid up to the strap
 ends comes on top and belongs to the chip's own budget. Table 5 gives the
-measured figures of the sign-off run SO5 (run 008, commit 0541c58) on the
-workload at the typical corner.
+measured figures of the base revision's release run SO16 (run 015, commit
+058e7a1) on the workload at the typical corner. The current is the power
+over 1.8 V.
 
 .. list-table:: Table 5. Power and IR drop
    :header-rows: 1
@@ -201,10 +202,10 @@ workload at the typical corner.
      - Measured
      - Limit
    * - Power, workload, typical corner
-     - 221 mW
+     - 220.5 mW
      -
    * - Current per rail at 1.8 V
-     - 123 mA
+     - 122.5 mA
      -
    * - Worst static drop, VPWR and VGND
      - 9.2 mV (0.51%)

@@ -878,8 +878,8 @@ the SRAMs and join their met4 supply pins. The block is fed at the ends of its
 met5 straps on the west and east edges, and the IR analysis applies its
 sources there with 5 mW per SRAM.
 
-The whole sign-off run SO5 (run 008, commit 0541c58) measured a worst
-static drop of 9.2 mV, or 0.51%, on both rails.
+The release run SO16 of the base revision (run 015, commit 058e7a1)
+measured a worst static drop of 9.2 mV, or 0.51%, on both rails.
 Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
 are estimates.
 
