@@ -58,13 +58,14 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-# An SDC file may read only below a few folders, so the sign-off helper's
-# folder is opened to it. A missing helper would only give warnings there.
-set helper_dir $::env(SIGNOFF_SDC_DIR)
-if {![file isfile [file join $helper_dir sdc.tcl]]} {
-  error "synth: no sdc.tcl in SIGNOFF_SDC_DIR '$helper_dir'"
+# An SDC file may read only below a few folders, so the folder of the
+# sign-off command's sdc.tcl is opened to it. Without that file each port
+# budget would only give a warning there.
+set sdc_dir $::env(SIGNOFF_SDC_DIR)
+if {![file isfile [file join $sdc_dir sdc.tcl]]} {
+  error "synth: no sdc.tcl in SIGNOFF_SDC_DIR '$sdc_dir'"
 }
-read_sdc -read_dir $helper_dir $::env(SYNTH_SDC)
+read_sdc -read_dir $sdc_dir $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
 # Synthesis
