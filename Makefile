@@ -46,7 +46,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_SDC := constraints/func.sdc
 SDC_FILES        := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-# Port budgets come from the sign-off command's SDC helper, which lies in the
+# Port budgets come from the sign-off command's sdc.tcl, which lies in the
 # folder above the command's own bin folder.
 SIGNOFF_COMMAND        := $(realpath $(shell command -v signoff))
 export SIGNOFF_SDC_DIR ?= $(if $(SIGNOFF_COMMAND),$(abspath $(dir $(SIGNOFF_COMMAND))..))

@@ -45,8 +45,8 @@ set_max_transition 0.75 [current_design]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The sign-off command loads its helper before it reads these files. Every
-# other reader finds it in SIGNOFF_SDC_DIR, which the Makefile exports.
+# The sign-off command loads its sdc.tcl before it reads these files. Every
+# other reader finds that file in SIGNOFF_SDC_DIR, which the Makefile exports.
 if {[info commands at_mean_arrival] eq ""} {
   source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]
 }

@@ -25,8 +25,8 @@ def scan(path):
     return faults
 
 
-# The session gets none of the flow's variables, so that a written file that
-# still reads one fails here as it would at the chip.
+# The timing run gets none of the flow's variables, so that a written file
+# that still reads one fails here as it would at the chip.
 KEPT = ("PATH", "HOME", "LANG", "LC_ALL", "TMPDIR", "LD_LIBRARY_PATH")
 
 

@@ -173,7 +173,7 @@ class Constraints(CheckTest):
         sdc = self.copy(self.SDC, "create_clock", "source /opt/signoff/sdc.tcl\ncreate_clock")
         self.assert_fail(self.check(sdc), "depends on other Tcl: 'source /opt/signoff/sdc.tcl'")
 
-    def test_guarded_helper(self):
+    def test_guarded_source(self):
         guard = 'if {[info commands at_mean_arrival] eq ""} {\n  source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]\n}\n'
         sdc = self.copy(self.SDC, "create_clock", guard + "create_clock")
         self.assert_fail(self.check(sdc), "depends on other Tcl: 'if {[info commands at_mean_arrival]")

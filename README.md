@@ -177,11 +177,11 @@ The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, KLayout, Python 3 and, for the ECO patch's proofs, Z3, and the
 synthesis, layout, simulation and equivalence tools that tools/README.rst
 lists with their versions and the step each runs. The PDK is sky130A with
-the sky130hd cells and the kit's sky130_sram_macros, found under PDK_ROOT
-(default /opt/pdk). The constraints source the sign-off command's SDC
-helper from SIGNOFF_SDC_DIR, which the Makefile takes from the folder
-above the bin folder of the `signoff` that PATH finds. `.ci/run` installs
-what the machine lacks and runs the test command.
+the sky130hd cells and the kit's sky130_sram_macros, found under PDK_ROOT.
+The constraints source the sign-off command's sdc.tcl from SIGNOFF_SDC_DIR,
+which the Makefile takes from the folder above the bin folder of the
+`signoff` that PATH finds. `.ci/run` installs what the machine lacks and
+runs the test command.
 
 Repository
 ----------
