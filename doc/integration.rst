@@ -277,8 +277,8 @@ block's registers, not from the clock pin. A budget is therefore the time
 that the chip may take outside the block when its own registers are clocked
 at that mean arrival. The constraints of each mode (``constraints/func.sdc``
 and ``constraints/shift.sdc``, with the shared ``constraints/common.sdc``)
-set this through the sign-off command's helper. The written hand-off files
-need no helper, because each delay names as ``-reference_pin`` the register
+set this through the sign-off command's sdc.tcl. The written hand-off files
+need no sdc.tcl, because each delay names as ``-reference_pin`` the register
 clock pin nearest the mean, chosen on the extracted ss layout. Table 7 gives
 the budgets in func mode.
 
@@ -409,7 +409,7 @@ of run 014. The ECOs leave the clock tree and the SRAMs as they are.
      - 0.198 to 0.312 ns
      - 0.198 to 0.312 ns
    * - tt_025C_1v80
-     - 0.127 to 0.194 ns (commit 34bfff5)
+     - 0.127 to 0.194 ns (commit dcaae64)
      - 0.122 to 0.190 ns
      - 0.122 to 0.190 ns
    * - ff_n40C_1v95

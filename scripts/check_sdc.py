@@ -13,7 +13,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SESSION = ROOT / "flow" / "handoff_sdc_check.tcl"
 
-# Commands that only the sign-off helper defines
+# Commands that only the sign-off sdc.tcl defines
 HELPER = re.compile(r"^\s*(source\b|.*\b(at_mean_arrival|mean_clock_arrival)\b)")
 
 

@@ -111,7 +111,7 @@ Known weaknesses, written down and not hidden:
 
 - The SRAM clock pins miss the skew check's own limit of 0.150 ns at the
   typical corner in base, eco1 and eco2. The skew check at tt on the
-  routed base layout of release 1.1 (commit 34bfff5) gives 0.127 to
+  routed base layout of release 1.1 (commit dcaae64) gives 0.127 to
   0.194 ns at the eleven `clk0` pins, 9 of them over the limit, and the
   sign-off runs give 0.122 to 0.190 ns of rising slew in all three
   revisions (run 015). The sign-off command's own 150 ps limit counts flop
