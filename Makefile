@@ -341,11 +341,21 @@ ECO_REBUILD_eco2 := on
 # RTL under the revision's own run in eco-test-on-base
 ECO_TEST_RTL ?= $(PARENT_DIR)/rtl
 
-.PHONY: revision revision-parent revision-synth eco-bench eco-test-on-base
+.PHONY: revision revision-parent revision-synth eco-bench eco-test-on-base test-revision
+
+# lp implements eco2's function anew: eco2's tree with the RTL patches under
+# lp/. Its tree is built after eco2's, and the build fails where a patch
+# reaches outside rtl/ or where the testbench, models, cases, reference model
+# or bench entry differ from those of eco2's tree.
+REV_FROM_lp    := eco2
+REV_INPUTS_lp   = $(sort $(wildcard lp/*.patch)) $(BUILD)/rev/$(REV_FROM_lp)/revision.stamp
+REV_LOCKED_lp   = --locked-from $(BUILD)/rev/$(REV_FROM_lp)
 
 revision:
-	@$(STAMP) $(REV_DIR)/revision.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
-	  -- python3 scripts/make_revision.py --rev $(REV) --out $(REV_DIR)
+	$(if $(REV_FROM_$(REV)),@$(MAKE) -s revision REV=$(REV_FROM_$(REV)))
+	@$(STAMP) $(REV_DIR)/revision.stamp --inputs scripts/make_revision.py $(REV_SOURCES) $(REV_INPUTS_$(REV)) \
+	  --settings REV=$(REV) \
+	  -- python3 scripts/make_revision.py --rev $(REV) --out $(REV_DIR) $(REV_LOCKED_$(REV))
 
 revision-parent:
 	@$(STAMP) $(PARENT_DIR)/revision-parent.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
@@ -376,6 +386,9 @@ eco-test-on-base: revision-parent
 	  --file-list $(REV_SIM)/parent.f --log $(REV_SIM)/on-parent.log \
 	  --pass-line '$(ECO_SYMPTOM_$(REV))' --fail-line '^BENCH PASS|watchdog' \
 	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/parent.f,ilminster_corr_tb) $(ECO_RUN_$(REV)) +cases=$(PARENT_DIR)/tests/cases/
+
+test-revision:
+	python3 -m unittest discover -s tests -p 'test_make_revision.py'
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL

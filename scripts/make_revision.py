@@ -18,17 +18,24 @@ ROOT = Path(__file__).resolve().parent.parent
 REVISIONS = ("base", "eco1", "eco2")
 COPIED = ("rtl", "tb", "model", "tests/cases", "design.json")
 
+# A new implementation of an ECO revision's function: that revision's tree
+# with the RTL patches of a top-level folder of its own name. Its bench,
+# models, cases, reference model and bench entry stay those of the tree that
+# it starts from.
+IMPLEMENTATIONS = {"lp": "eco2"}
+LOCKED = ("tb", "model", "tests/cases")
+
 
 class RevisionError(Exception):
     pass
 
 
 def patched_files(patch):
-    """Paths that a -p1 patch changes, from its +++ lines."""
+    """Paths that a -p1 patch reads, changes, renames or copies, from its headers."""
     names = []
     for line in patch.read_text(errors="replace").splitlines():
-        match = re.match(r"\+\+\+ b/(\S+)", line)
-        if match:
+        match = re.match(r"(?:\+\+\+ b/|--- a/|rename from |rename to |copy from |copy to )(\S+)", line)
+        if match and match[1] not in names:
             names.append(match[1])
     if not names:
         raise RevisionError(f"{patch}: no file in the patch")
@@ -39,10 +46,31 @@ def touches_rtl(names):
     return any(name.startswith("rtl/") for name in names)
 
 
+def own_patches(revision):
+    """Patches of a new implementation, which may change only rtl/."""
+    chosen = []
+    for patch in sorted((ROOT / revision).glob("*.patch")):
+        outside = [name for name in patched_files(patch)
+                   if not name.startswith("rtl/") or ".." in name.split("/")]
+        if outside:
+            raise RevisionError(f"{revision}/{patch.name} changes {', '.join(outside)}, "
+                                f"but {revision} patches may change only rtl/")
+        chosen.append((revision, patch))
+    if not chosen:
+        print(f"make_revision: {revision}/ holds no patch, so the tree keeps the RTL of "
+              f"{IMPLEMENTATIONS[revision]}")
+    return chosen
+
+
 def patch_list(revision, parent_rtl):
     """Patches of every revision up to this one, in order."""
+    if revision in IMPLEMENTATIONS:
+        if parent_rtl:
+            raise RevisionError(f"{revision} is a new implementation, not an ECO, and has no parent tree")
+        return patch_list(IMPLEMENTATIONS[revision], False) + own_patches(revision)
     if revision not in REVISIONS:
-        raise RevisionError(f"unknown revision {revision}, one of {', '.join(REVISIONS)}")
+        known = ", ".join(REVISIONS + tuple(IMPLEMENTATIONS))
+        raise RevisionError(f"unknown revision {revision}, one of {known}")
     chosen = []
     for step in REVISIONS[1:REVISIONS.index(revision) + 1]:
         patches = sorted((ROOT / "eco" / step).glob("*.patch"))
@@ -115,7 +143,7 @@ def generate_new_cases(out):
     return missing
 
 
-def write_design(out, prefix):
+def write_design(out, prefix, follow_rtl):
     """design.json of the tree, with paths that hold from the repository root."""
     path = out / "design.json"
     design = json.loads(path.read_text())
@@ -125,6 +153,15 @@ def write_design(out, prefix):
 
     bench = design["bench"]
     bench_text = "".join((out / name).read_text() for name in bench["files"])
+
+    # A new implementation cannot patch design.json, so its file list is
+    # taken from its rtl/ folder, in the base order: by name, the top last.
+    if follow_rtl:
+        top = f"rtl/{design['top']}.sv"
+        names = sorted(f"rtl/{source.name}" for source in (out / "rtl").glob("*.sv"))
+        if top not in names:
+            raise RevisionError(f"the tree has no {top}")
+        design["files"] = [name for name in names if name != top] + [top]
 
     design["files"] = moved(design["files"])
     design["inc"] = moved(design["inc"])
@@ -139,13 +176,72 @@ def write_design(out, prefix):
     path.write_text(json.dumps(design, indent=2) + "\n")
 
 
+# ----------------------------------------------------------------------------
+# Locked part of a new implementation
+# ----------------------------------------------------------------------------
+
+
+def tree_files(folder):
+    files = {}
+    for path in sorted(folder.rglob("*")):
+        if path.is_file() and "__pycache__" not in path.parts and path.suffix != ".pyc":
+            files[path.relative_to(folder).as_posix()] = path.read_bytes()
+    return files
+
+
+def bench_entry(tree):
+    """The bench entry of a tree's design.json, with the tree's own prefix taken off its paths."""
+    prefix = os.path.relpath(tree, ROOT) + "/"
+    try:
+        bench = json.loads((tree / "design.json").read_text())["bench"]
+    except (OSError, ValueError, KeyError) as error:
+        raise RevisionError(f"cannot read the bench entry of {tree / 'design.json'}: {error}")
+    return json.loads(json.dumps(bench).replace(prefix, ""))
+
+
+def check_locked(tree, reference, revision):
+    """Fails where bench, models, cases, reference model or bench entry differ from the reference tree."""
+    start = IMPLEMENTATIONS[revision]
+    record = reference / "revision.txt"
+    state = record.read_text().splitlines() if record.is_file() else []
+    if f"revision={start}" not in state or "parent_rtl=no" not in state:
+        raise RevisionError(f"{reference} is not a finished {start} tree (make revision REV={start})")
+
+    differences = []
+    for folder in LOCKED:
+        ours, theirs = tree_files(tree / folder), tree_files(reference / folder)
+        for name in sorted(ours.keys() | theirs.keys()):
+            if name not in theirs:
+                differences.append(f"{folder}/{name} is new")
+            elif name not in ours:
+                differences.append(f"{folder}/{name} is missing")
+            elif ours[name] != theirs[name]:
+                differences.append(f"{folder}/{name} differs")
+    ours, theirs = bench_entry(tree), bench_entry(reference)
+    for key in sorted(ours.keys() | theirs.keys()):
+        if ours.get(key) != theirs.get(key):
+            differences.append(f"design.json bench entry '{key}' differs")
+
+    if differences:
+        shown = "\n  ".join(differences[:20])
+        more = f"\n  and {len(differences) - 20} more" if len(differences) > 20 else ""
+        raise RevisionError(f"the {revision} tree differs from {os.path.relpath(reference, ROOT)} "
+                            f"where it must not:\n  {shown}{more}")
+    print(f"make_revision: {', '.join(LOCKED)} and the bench entry equal those of "
+          f"{os.path.relpath(reference, ROOT)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the source tree of a revision.")
-    parser.add_argument("--rev", required=True, help=", ".join(REVISIONS))
+    parser.add_argument("--rev", required=True, help=", ".join(REVISIONS + tuple(IMPLEMENTATIONS)))
     parser.add_argument("--out", required=True, type=Path, help="tree folder inside the repository")
     parser.add_argument("--parent-rtl", action="store_true",
                         help="leave out the revision's own RTL patches, to run its tests on the RTL before it")
+    parser.add_argument("--locked-from", type=Path,
+                        help="built tree of the revision that a new implementation starts from")
     args = parser.parse_args()
+    if (args.rev in IMPLEMENTATIONS) != (args.locked_from is not None):
+        parser.error(f"--locked-from is given for {', '.join(IMPLEMENTATIONS)} and for no other revision")
 
     out = Path(os.path.abspath(args.out))
     prefix = os.path.relpath(out, ROOT)
@@ -161,13 +257,15 @@ def main():
             apply_patch(out, patch)
             print(f"make_revision: {step} {patch.name} applied")
         generated = generate_new_cases(out)
-        write_design(out, prefix)
+        write_design(out, prefix, args.rev in IMPLEMENTATIONS)
+        if args.locked_from is not None:
+            check_locked(out, Path(os.path.abspath(args.locked_from)), args.rev)
     except RevisionError as error:
         print(f"make_revision: FAIL, {error}", file=sys.stderr)
         return 1
 
     lines = [f"revision={args.rev}", f"parent_rtl={'yes' if args.parent_rtl else 'no'}"]
-    lines += [f"patch=eco/{step}/{patch.name}" for step, patch in patches]
+    lines += [f"patch={patch.relative_to(ROOT).as_posix()}" for _, patch in patches]
     lines += [f"generated_case={name}" for name in generated]
     (out / "revision.txt").write_text("\n".join(lines) + "\n")
     print(f"make_revision: {args.rev} tree in {prefix}, {len(patches)} patches, "
