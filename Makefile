@@ -128,6 +128,10 @@ export RCX_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 CORNER_SETTINGS := $(STAGE_SETTINGS) FAST_LIB=$(FAST_LIB)
 
+# A revision's own layout settings, a Tcl file that flow/cts.tcl sources
+# before the clock trees are built. The base revision has none.
+export LAYOUT_SETTINGS ?=
+
 .PHONY: layout stitch cts route finish routed-timing gds picture check-route test-route-check
 
 layout: gds routed-timing picture
@@ -140,8 +144,8 @@ stitch: place
 
 cts: stitch
 	@$(STAMP) $(B)/stamps/cts.stamp \
-	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl $(SDC_FILES) \
-	  --settings $(CORNER_SETTINGS) \
+	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) \
+	  --settings $(CORNER_SETTINGS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/6_cts.log flow/cts.tcl
 
 route: cts

@@ -52,7 +52,13 @@ foreach macro [$block getInsts] {
 # 0.40 ns the builder pads less and inserts 1.1 ns less at ss, but its leaves
 # then broke sign-off's clock slew limit of 150 ps at tt, also when aimed at
 # 150 ps at ss (run 007).
-clock_tree_synthesis -max_skew 0.15
+set cts_options {-max_skew 0.15}
+
+# A revision's own layout settings may replace the options.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+clock_tree_synthesis {*}$cts_options
 
 set registers [dict create]
 foreach inst [$block getInsts] {
