@@ -260,10 +260,11 @@ SIGNOFF_MODE      ?= --record
 SIGNOFF_MODE_base ?= $(SIGNOFF_MODE)
 SIGNOFF_MODE_eco1 ?= $(SIGNOFF_MODE)
 SIGNOFF_MODE_eco2 ?= $(SIGNOFF_MODE)
+SIGNOFF_MODE_lp   ?= $(SIGNOFF_MODE)
 
-.PHONY: signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff-base signoff-eco1 signoff-eco2 signoff-lp
 
-signoff: signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-lp
 
 signoff-base: layout check-route xcheck
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v
@@ -284,6 +285,16 @@ signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
 	  UTILIZATION_PLAN=$(LAYOUT_DIR)/floorplan_plan.tcl
 	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE_$*) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
+
+# lp has a layout of its own, and runs the base revision's own checks on it.
+signoff-lp:
+	$(MAKE) lp-layout lp-check-floorplan lp-check-route lp-xcheck
+	$(MAKE) -s lp-scan-shift
+	$(MAKE) -s lp-skew
+	$(MAKE) -s lp-utilization
+	$(MAKE) -s lp-eco-density
+	$(MAKE) -s lp-psum-unit
+	signoff run signoff/$(DESIGN_TOP)_lp.toml $(SIGNOFF_MODE_lp) --out $(BUILD)/signoff/$(DESIGN_TOP)-lp
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
@@ -782,3 +793,51 @@ eco-equiv:
 	  --run $(EQUIV_DIR)/$(basename $(notdir $(ECO_EQUIV_NETLIST)))_netlist --liberty $(SLOW_LIB) $(SRAM_LIBS) \
 	  --clock $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) --remove-port $(EQUIV_OUTPUTS) \
 	  --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+# ----------------------------------------------------------------------------
+# Low-power revision
+# ----------------------------------------------------------------------------
+
+# lp is laid out by the whole flow from its own tree, in build/lp, at eco2's
+# outline and pins: the frozen core at 14 engines, placed by the same
+# scripts. make lp-TARGET runs one flow target or own check there, such as
+# lp-layout or lp-skew.
+LP_TREE       := $(BUILD)/rev/lp
+LP_BUILD      := $(BUILD)/lp
+LP_LAYOUT_DIR := $(LP_BUILD)/$(DESIGN_TOP)/layout
+
+LAYOUT_SETTINGS_lp ?= $(wildcard flow/lp_settings.tcl)
+
+# Aims of lp's clock tree: clk_core reaches every flop and SRAM clock pin
+# within 3.5 ns at ss, with the base revision's skew limit. The other limits
+# are the base revision's. SKEW_SRAM_SLEW_MAX_lp is the SRAM clock-pin slew
+# limit at tt, in ns, which the skew check does not take yet.
+SKEW_MAX_lp           := 0.48
+SKEW_INSERTION_MAX_lp := 3.50
+SKEW_SRAM_SLEW_MAX_lp := 0.08
+SKEW_LIMITS_lp         = --max-skew clk_core=$(SKEW_MAX_lp) --max-skew clk_reg=0.48 \
+                         --max-insertion clk_core@ss_100C_1v60=$(SKEW_INSERTION_MAX_lp) \
+                         --max-insertion clk_core@ff_n40C_1v95=2.20 \
+                         --max-insertion clk_reg@ss_100C_1v60=1.90 --max-insertion clk_reg@ff_n40C_1v95=0.72
+
+LP_TARGETS := synth floorplan place stitch cts route finish layout routed-timing gds picture \
+              check-floorplan check-route xcheck scan-shift skew utilization eco-density psum-unit
+
+# Checks that read the routed or placed layout build it first.
+LP_FIRST_scan-shift  := finish
+LP_FIRST_skew        := routed-timing
+LP_FIRST_utilization := place
+LP_ARGS_scan-shift    = SCAN_NETLIST=$(LP_LAYOUT_DIR)/8_final.v
+LP_ARGS_skew          = SKEW_STAGE=8_final SKEW_LIMITS="$(SKEW_LIMITS_lp)"
+LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
+
+.PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function
+
+$(addprefix lp-,$(LP_TARGETS)): lp-%:
+	$(MAKE) -s revision REV=lp
+	$(MAKE) $(LP_FIRST_$*) $* BUILD=$(LP_BUILD) ENGINES=$(FROZEN_ENGINES) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_lp) \
+	  RTL_FILES="$$(ls $(LP_TREE)/rtl/*.sv | tr '\n' ' ')" $(LP_ARGS_$*)
+
+lp-function:
+	$(MAKE) -s revision REV=lp
+	signoff run signoff/$(DESIGN_TOP)_lp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-lp
