@@ -831,7 +831,7 @@ LP_ARGS_scan-shift    = SCAN_NETLIST=$(LP_LAYOUT_DIR)/8_final.v
 LP_ARGS_skew          = SKEW_STAGE=8_final SKEW_LIMITS="$(SKEW_LIMITS_lp)"
 LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
 
-.PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function
+.PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function lp-handoff check-lp-abstract
 
 $(addprefix lp-,$(LP_TARGETS)): lp-%:
 	$(MAKE) -s revision REV=lp
@@ -841,3 +841,17 @@ $(addprefix lp-,$(LP_TARGETS)): lp-%:
 lp-function:
 	$(MAKE) -s revision REV=lp
 	signoff run signoff/$(DESIGN_TOP)_lp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-lp
+
+# lp keeps eco2's abstract and pin order. The check reads the hand-off views
+# of both, written by make lp-handoff and by make handoff HANDOFF_REV=eco2
+# HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout.
+LP_HANDOFF_DIR   ?= $(B)/handoff/lp
+LP_HANDOFF_FROM  ?= $(B)/handoff/eco2
+
+lp-handoff: lp-gds
+	$(MAKE) views handoff HANDOFF_REV=lp HANDOFF_LAYOUT=$(LP_LAYOUT_DIR)
+
+check-lp-abstract:
+	python3 scripts/check_abstract.py --lef $(LP_HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --against $(LP_HANDOFF_FROM)/$(DESIGN_TOP).lef
+	python3 scripts/pin_order.py --check --def $(LP_LAYOUT_DIR)/8_final.def --out $(LP_HANDOFF_FROM)/$(DESIGN_TOP)_pins.txt

@@ -120,12 +120,64 @@ def compare(lef_size, lef_pins, units, die, def_pins):
     return faults
 
 
+def compare_abstracts(size, pins, other_size, other_pins, units, other):
+    """Size, pins and pin shapes of one abstract against another of the same block."""
+    faults = []
+    if size != other_size:
+        faults.append(f"SIZE {size[0] / units:.3f} BY {size[1] / units:.3f}, "
+                      f"{other_size[0] / units:.3f} BY {other_size[1] / units:.3f} in {other}")
+    for name in sorted(set(other_pins) - set(pins)):
+        faults.append(f"pin {name} is missing, and {other} has it")
+    for name in sorted(set(pins) - set(other_pins)):
+        faults.append(f"pin {name} is not in {other}")
+    for name in sorted(set(pins) & set(other_pins)):
+        ours, theirs = pins[name], other_pins[name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                faults.append(f"pin {name} is {ours[key]}, {theirs[key]} in {other}")
+        changed = sorted(set(ours["shapes"]) - set(theirs["shapes"])) or \
+            sorted(set(theirs["shapes"]) - set(ours["shapes"]))
+        if changed or len(ours["shapes"]) != len(theirs["shapes"]):
+            first = ""
+            if changed:
+                layer, x0, y0, x1, y1 = changed[0]
+                first = f", such as {layer} {x0 / units:.3f} {y0 / units:.3f} {x1 / units:.3f} {y1 / units:.3f}"
+            faults.append(f"pin {name} has {len(ours['shapes'])} shapes that differ from its "
+                          f"{len(theirs['shapes'])} in {other}{first}")
+    return faults
+
+
+def check_against(args):
+    # Nanometres, below the kit's 5 nm grid
+    units = 1000
+    try:
+        size, pins = read_lef(args.lef, args.macro, units)
+        other_size, other_pins = read_lef(args.against, args.macro, units)
+    except Failure as failure:
+        print(f"check_abstract: FAIL, {failure}")
+        return 1
+
+    faults = compare_abstracts(size, pins, other_size, other_pins, units, args.against)
+    for fault in faults:
+        print(f"check_abstract: {fault}")
+    if faults:
+        print(f"check_abstract: FAIL, {len(faults)} differences between {args.lef} and {args.against}")
+        return 1
+    print(f"check_abstract: pass, {args.lef} equals {args.against}: SIZE {size[0] / units:.3f} "
+          f"BY {size[1] / units:.3f}, {len(pins)} pins with the same shapes and layers")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the block")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--def", dest="def_path", help="routed DEF of the block")
+    reference.add_argument("--against", help="abstract of another revision, which this one must equal")
     parser.add_argument("--macro", default="ilminster_corr")
     args = parser.parse_args()
+    if args.against:
+        return check_against(args)
 
     try:
         units, die, def_pins = read_def(args.def_path)

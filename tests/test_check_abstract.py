@@ -113,6 +113,52 @@ class Abstract(CheckTest):
 
 
 # ----------------------------------------------------------------------------
+# Abstract against another revision's
+# ----------------------------------------------------------------------------
+
+
+class AbstractPair(CheckTest):
+
+    LEF = Abstract.LEF
+
+    def check(self, lef, against=LEF):
+        return run_script("check_abstract.py", "--lef", lef, "--against", against, "--macro", "test_block")
+
+    def test_equal_abstracts_pass(self):
+        copy = self.copy(self.LEF, "FOREIGN test_block 0 0 ;", "FOREIGN test_block 0 0 ;\n  SYMMETRY X Y ;")
+        self.assert_pass(self.check(copy), "SIZE 100.000 BY 60.000, 5 pins with the same shapes and layers")
+
+    def test_moved_pin(self):
+        lef = self.copy(self.LEF, "RECT  0 33.25 0.8 33.55", "RECT  0 36.25 0.8 36.55")
+        result = self.check(lef)
+        self.assert_fail(result, "pin din[1] has 1 shapes that differ from its 1 in")
+        self.assertIn("such as met3 0.000 36.250 0.800 36.550", result[1])
+        self.assertIn("check_abstract: FAIL, 1 differences", result[1])
+
+    def test_pin_on_another_layer(self):
+        lef = self.copy(self.LEF, "LAYER met2 ;\n        RECT  39.94", "LAYER met4 ;\n        RECT  39.94")
+        self.assert_fail(self.check(lef), "pin clk has 1 shapes that differ from its 1 in")
+
+    def test_renamed_pin(self):
+        lef = self.copy(self.LEF, "PIN dout", "PIN dout_n")
+        lef.write_text(lef.read_text().replace("END dout\n", "END dout_n\n"))
+        result = self.check(lef)
+        self.assert_fail(result, "pin dout is missing, and")
+        self.assertIn("pin dout_n is not in", result[1])
+
+    def test_other_direction(self):
+        lef = self.copy(self.LEF, "DIRECTION OUTPUT", "DIRECTION INOUT")
+        self.assert_fail(self.check(lef), "pin dout is INOUT, OUTPUT in")
+
+    def test_other_size(self):
+        lef = self.copy(self.LEF, "SIZE 100 BY 60", "SIZE 100 BY 61")
+        self.assert_fail(self.check(lef), "SIZE 100.000 BY 61.000, 100.000 BY 60.000 in")
+
+    def test_missing_reference(self):
+        self.assert_fail(self.check(self.LEF, self.work / "missing.lef"), "cannot read LEF")
+
+
+# ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
 
