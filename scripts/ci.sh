@@ -52,6 +52,10 @@ step function make -s function
 step eco1-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco1
 step eco2-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco2
 
+# lp: its tree against eco2's, eco2's bench on it and its function checks
+step lp-revision make -s revision REV=lp
+step lp-function make -s eco-bench eco-psum-unit lp-function REV=lp
+
 # Full-size flow through detailed routing, with its gates and the early run
 step flow make -s flow
 

@@ -135,31 +135,52 @@ The test command is
 
 which runs the model's unit tests, the document build, the own checks' unit
 tests (floorplan, route, X, scan, skew, utilization, ECO room, ECO change
-count, ECO patch and frozen table, abstract and constraint checks), the X check, the
-partial-sum unit testbench in both simulators with its bypass mutants, the
-sign-off command's function checks (lock, design, bench, coverage, mutants),
-the function steps of both ECO revisions (each revision's own testbench run
-fails on the RTL before it, the whole testbench passes on its patched
-sources, and the partial-sum unit testbench passes on them in both
-simulators and, for eco1, fails on the wrapping add before it), the full-size flow through detailed routing with its gates and the
-early sign-off run, equivalence of the routed netlist with the RTL, the scan
-shift, skew and utilization checks and the pin-order check, and ends with a
-count of passed and failed steps.
+count, ECO patch and frozen table, revision tree, abstract and constraint
+checks), the X check, the partial-sum unit testbench in both simulators with
+its bypass mutants, the sign-off command's function checks (lock, design,
+bench, coverage, mutants), the function steps of both ECO revisions (each
+revision's own testbench run fails on the RTL before it, the whole testbench
+passes on its patched sources, and the partial-sum unit testbench passes on
+them in both simulators and, for eco1, fails on the wrapping add before it),
+the lp revision's tree, eco2's whole testbench and the partial-sum unit
+testbench on it, and the sign-off command's function checks on its
+configuration, the full-size flow through detailed routing with its gates
+and the early sign-off run, equivalence of the routed netlist with the RTL,
+the scan shift, skew and utilization checks and the pin-order check, and
+ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the base layout to GDS, runs the own checks and the
 base revision's whole sign-off run with --record, and then, for eco1 and
-eco2 in turn, lays the change onto the routed database before it, proves
-it equivalent, runs the scan shift, frozen-table, partial-sum unit, X,
-skew and utilization checks and the revision's whole sign-off run. The ECO
-layouts and their sign-off runs are too long for CI and run only there.
-`make signoff SIGNOFF_MODE=--release` makes the release runs, which compare
-with the record; SIGNOFF_MODE_base, SIGNOFF_MODE_eco1 and SIGNOFF_MODE_eco2
-set one revision's mode alone. Other targets: `make flow`, `make layout` (GDS and pictures), `make
-eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
+eco2 in turn, lays the change onto the routed database before it, proves it
+equivalent, runs the scan shift, frozen-table, partial-sum unit, X, skew and
+utilization checks and the revision's whole sign-off run. Last, it lays out
+lp by the whole flow and runs the base revision's own checks and the whole
+sign-off run on it. The ECO and lp layouts and their sign-off runs are too
+long for CI and run only there. `make signoff SIGNOFF_MODE=--release` makes
+the release runs, which compare with the record; SIGNOFF_MODE_base,
+SIGNOFF_MODE_eco1, SIGNOFF_MODE_eco2 and SIGNOFF_MODE_lp set one revision's
+mode alone. Other targets: `make flow`, `make layout` (GDS and pictures),
+`make eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
 sources under build/rev), `make eco-density`, `make handoff` (views for chip
 integration, see the Ilminster-CORR integration guide), `make handoff-hold`
 (hold slack from every input on the written views at ff), `make function`,
 `make cases` (regenerates the test cases from the model).
+
+The low-power revision lp is eco2's function in a new implementation
+(clock-gated enable registers, gated SRAM clocks and a clock tree of its
+own) at eco2's outline, pins, SRAMs, constraints and port budgets. It is not
+an ECO. Its tree is eco2's with the RTL patches under lp/, and `make
+lp-layout` (or any other flow target or own check behind `lp-`, such as
+`lp-cts` or `lp-skew`) runs the whole flow on it in build/lp. Its testbench,
+models, cases, reference model and bench entry are eco2's, and `make
+revision REV=lp` fails where they differ or where an lp patch changes
+anything outside rtl/. The clock tree stage sources the Tcl file that
+LAYOUT_SETTINGS_lp names (flow/lp_settings.tcl where it exists), and the
+skew check takes lp's aims from SKEW_MAX_lp and SKEW_INSERTION_MAX_lp. `make
+lp-function` runs the sign-off command's function checks on
+signoff/ilminster_corr_lp.toml, and `make check-lp-abstract` compares lp's
+hand-off abstract and pin order with eco2's (`make lp-handoff` writes lp's
+views).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, KLayout, Python 3 and, for the ECO patch's proofs, Z3, and the
@@ -182,6 +203,6 @@ Repository
 | scripts/ | floorplan generation and own checks |
 | tools/ | tool command lines, synthesis and equivalence scripts, versions |
 | eco/ | RTL and test patches of the two ECO revisions |
-| signoff/ | sign-off configurations of the three revisions, frozen tables, feed points and locked limits |
+| signoff/ | sign-off configurations of the four revisions, frozen tables, feed points and locked limits |
 | doc/ | specification, interface, design review, integration guide and pin order |
 | runs/ | run table, run records and the sign-off record |
