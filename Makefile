@@ -135,6 +135,10 @@ export RCX_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 CORNER_SETTINGS := $(STAGE_SETTINGS) FAST_LIB=$(FAST_LIB)
 
+# A revision's own layout settings, a Tcl file that flow/cts.tcl sources
+# before the clock trees are built. The base revision has none.
+export LAYOUT_SETTINGS ?=
+
 .PHONY: layout stitch cts route finish routed-timing gds picture check-route test-route-check
 
 layout: gds routed-timing picture
@@ -147,8 +151,8 @@ stitch: place
 
 cts: stitch
 	@$(STAMP) $(B)/stamps/cts.stamp \
-	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl $(SDC_FILES) \
-	  --settings $(CORNER_SETTINGS) \
+	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) \
+	  --settings $(CORNER_SETTINGS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/6_cts.log flow/cts.tcl
 
 route: cts
@@ -268,10 +272,11 @@ SIGNOFF_MODE      ?= --record
 SIGNOFF_MODE_base ?= $(SIGNOFF_MODE)
 SIGNOFF_MODE_eco1 ?= $(SIGNOFF_MODE)
 SIGNOFF_MODE_eco2 ?= $(SIGNOFF_MODE)
+SIGNOFF_MODE_lp   ?= $(SIGNOFF_MODE)
 
-.PHONY: signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff-base signoff-eco1 signoff-eco2 signoff-lp
 
-signoff: signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-lp
 
 signoff-base: layout check-route xcheck
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v
@@ -292,6 +297,16 @@ signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) -s utilization BUILD=$(BUILD)/$* UTILIZATION_DEF=$(BUILD)/$*/$(DESIGN_TOP)/layout/8_final.def \
 	  UTILIZATION_PLAN=$(LAYOUT_DIR)/floorplan_plan.tcl
 	signoff run signoff/$(DESIGN_TOP)_$*.toml $(SIGNOFF_MODE_$*) --out $(BUILD)/signoff/$(DESIGN_TOP)-$*
+
+# lp has a layout of its own, and runs the base revision's own checks on it.
+signoff-lp:
+	$(MAKE) lp-layout lp-check-floorplan lp-check-route lp-xcheck
+	$(MAKE) -s lp-scan-shift
+	$(MAKE) -s lp-skew
+	$(MAKE) -s lp-utilization
+	$(MAKE) -s lp-eco-density
+	$(MAKE) -s lp-psum-unit
+	signoff run signoff/$(DESIGN_TOP)_lp.toml $(SIGNOFF_MODE_lp) --out $(BUILD)/signoff/$(DESIGN_TOP)-lp
 
 # Room kept for the ECOs on the routed database: placement density within
 # 50 um of each ECO site, and spare sinks on the clk_core leaves within reach
@@ -350,11 +365,21 @@ ECO_REBUILD_eco2 := on
 # RTL under the revision's own run in eco-test-on-base
 ECO_TEST_RTL ?= $(PARENT_DIR)/rtl
 
-.PHONY: revision revision-parent revision-synth eco-bench eco-test-on-base
+.PHONY: revision revision-parent revision-synth eco-bench eco-test-on-base test-revision
+
+# lp implements eco2's function anew: eco2's tree with the RTL patches under
+# lp/. Its tree is built after eco2's, and the build fails where a patch
+# reaches outside rtl/ or where the testbench, models, cases, reference model
+# or bench entry differ from those of eco2's tree.
+REV_FROM_lp    := eco2
+REV_INPUTS_lp   = $(sort $(wildcard lp/*.patch)) $(BUILD)/rev/$(REV_FROM_lp)/revision.stamp
+REV_LOCKED_lp   = --locked-from $(BUILD)/rev/$(REV_FROM_lp)
 
 revision:
-	@$(STAMP) $(REV_DIR)/revision.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
-	  -- python3 scripts/make_revision.py --rev $(REV) --out $(REV_DIR)
+	$(if $(REV_FROM_$(REV)),@$(MAKE) -s revision REV=$(REV_FROM_$(REV)))
+	@$(STAMP) $(REV_DIR)/revision.stamp --inputs scripts/make_revision.py $(REV_SOURCES) $(REV_INPUTS_$(REV)) \
+	  --settings REV=$(REV) \
+	  -- python3 scripts/make_revision.py --rev $(REV) --out $(REV_DIR) $(REV_LOCKED_$(REV))
 
 revision-parent:
 	@$(STAMP) $(PARENT_DIR)/revision-parent.stamp --inputs scripts/make_revision.py $(REV_SOURCES) --settings REV=$(REV) \
@@ -385,6 +410,9 @@ eco-test-on-base: revision-parent
 	  --file-list $(REV_SIM)/parent.f --log $(REV_SIM)/on-parent.log \
 	  --pass-line '$(ECO_SYMPTOM_$(REV))' --fail-line '^BENCH PASS|watchdog' \
 	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/parent.f,ilminster_corr_tb) $(ECO_RUN_$(REV)) +cases=$(PARENT_DIR)/tests/cases/
+
+test-revision:
+	python3 -m unittest discover -s tests -p 'test_make_revision.py'
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -796,3 +824,65 @@ eco-equiv:
 	  --run $(EQUIV_DIR)/$(basename $(notdir $(ECO_EQUIV_NETLIST)))_netlist --liberty $(SLOW_LIB) $(SRAM_LIBS) \
 	  --clock $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) --remove-port $(EQUIV_OUTPUTS) \
 	  --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+# ----------------------------------------------------------------------------
+# Low-power revision
+# ----------------------------------------------------------------------------
+
+# lp is laid out by the whole flow from its own tree, in build/lp, at eco2's
+# outline and pins: the frozen core at 14 engines, placed by the same
+# scripts. make lp-TARGET runs one flow target or own check there, such as
+# lp-layout or lp-skew.
+LP_TREE       := $(BUILD)/rev/lp
+LP_BUILD      := $(BUILD)/lp
+LP_LAYOUT_DIR := $(LP_BUILD)/$(DESIGN_TOP)/layout
+
+LAYOUT_SETTINGS_lp ?= $(wildcard flow/lp_settings.tcl)
+
+# Aims of lp's clock tree: clk_core reaches every flop and SRAM clock pin
+# within 3.5 ns at ss, with the base revision's skew limit. The other limits
+# are the base revision's, and the SRAM clock-pin slew limit at tt is
+# SKEW_SRAM_SLEW_MAX_lp.
+SKEW_MAX_lp           := 0.48
+SKEW_INSERTION_MAX_lp := 3.50
+SKEW_LIMITS_lp         = --max-skew clk_core=$(SKEW_MAX_lp) --max-skew clk_reg=0.48 \
+                         --max-insertion clk_core@ss_100C_1v60=$(SKEW_INSERTION_MAX_lp) \
+                         --max-insertion clk_core@tt_025C_1v80=3.05 --max-insertion clk_core@ff_n40C_1v95=2.20 \
+                         --max-insertion clk_reg@ss_100C_1v60=1.90 --max-insertion clk_reg@tt_025C_1v80=0.81 \
+                         --max-insertion clk_reg@ff_n40C_1v95=0.72
+
+LP_TARGETS := synth floorplan place stitch cts route finish layout routed-timing gds picture \
+              check-floorplan check-route xcheck scan-shift skew utilization eco-density psum-unit
+
+# Checks that read the routed or placed layout build it first.
+LP_FIRST_scan-shift  := finish
+LP_FIRST_skew        := routed-timing
+LP_FIRST_utilization := place
+LP_ARGS_scan-shift    = SCAN_NETLIST=$(LP_LAYOUT_DIR)/8_final.v
+LP_ARGS_skew          = SKEW_STAGE=8_final SKEW_LIMITS="$(SKEW_LIMITS_lp)" SKEW_REV=lp
+LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
+
+.PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function lp-handoff check-lp-abstract
+
+$(addprefix lp-,$(LP_TARGETS)): lp-%:
+	$(MAKE) -s revision REV=lp
+	$(MAKE) $(LP_FIRST_$*) $* BUILD=$(LP_BUILD) ENGINES=$(FROZEN_ENGINES) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_lp) \
+	  RTL_FILES="$$(ls $(LP_TREE)/rtl/*.sv | tr '\n' ' ')" $(LP_ARGS_$*)
+
+lp-function:
+	$(MAKE) -s revision REV=lp
+	signoff run signoff/$(DESIGN_TOP)_lp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-lp
+
+# lp keeps eco2's abstract and pin order. The check reads the hand-off views
+# of both, written by make lp-handoff and by make handoff HANDOFF_REV=eco2
+# HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout.
+LP_HANDOFF_DIR   ?= $(B)/handoff/lp
+LP_HANDOFF_FROM  ?= $(B)/handoff/eco2
+
+lp-handoff: lp-gds
+	$(MAKE) views handoff HANDOFF_REV=lp HANDOFF_LAYOUT=$(LP_LAYOUT_DIR)
+
+check-lp-abstract:
+	python3 scripts/check_abstract.py --lef $(LP_HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --against $(LP_HANDOFF_FROM)/$(DESIGN_TOP).lef
+	python3 scripts/pin_order.py --check --def $(LP_LAYOUT_DIR)/8_final.def --out $(LP_HANDOFF_FROM)/$(DESIGN_TOP)_pins.txt
