@@ -765,3 +765,28 @@ eco-equiv:
 	  --run $(EQUIV_DIR)/$(basename $(notdir $(ECO_EQUIV_NETLIST)))_netlist --liberty $(SLOW_LIB) $(SRAM_LIBS) \
 	  --clock $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) --remove-port $(EQUIV_OUTPUTS) \
 	  --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+# ----------------------------------------------------------------------------
+# Power plan
+# ----------------------------------------------------------------------------
+
+# Load counts of the enable registers and the SRAM selects, on the workload
+# run of the revision's testbench with the probe bound into its RTL. The run
+# takes the plusargs that the sign-off power run takes.
+POWER_PROBE     := scripts/power/enable_probe.sv
+POWER_PROBE_LOG := $(REV_SIM)/power_probe.log
+
+# The sign-off command adds the first clock's period to the run's plusargs.
+WORKLOAD_ARGS := import json, sys; design = json.load(open(sys.argv[1])); \
+  runs = [run for run in design["bench"]["plusargs"] if "test=workload" in run]; \
+  print(runs[0], "+period_ns=%g" % design["clocks"][0]["period_ns"])
+
+.PHONY: power-probe
+
+power-probe: revision
+	@mkdir -p $(REV_SIM)
+	python3 -c '$(WORKLOAD_ARGS)' $(REV_DIR)/design.json > $(REV_SIM)/workload_args.txt
+	python3 scripts/run_simulation.py --sources $(REV_DIR)/rtl/*.sv $(addprefix $(REV_DIR)/,$(REV_BENCH)) $(POWER_PROBE) \
+	  --file-list $(REV_SIM)/power_probe.f --log $(POWER_PROBE_LOG) --pass-line '^BENCH PASS' \
+	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/power_probe.f,ilminster_corr_tb) $$(cat $(REV_SIM)/workload_args.txt)
+
