@@ -781,7 +781,7 @@ WORKLOAD_ARGS := import json, sys; design = json.load(open(sys.argv[1])); \
   runs = [run for run in design["bench"]["plusargs"] if "test=workload" in run]; \
   print(runs[0], "+period_ns=%g" % design["clocks"][0]["period_ns"])
 
-.PHONY: power-probe
+.PHONY: power-probe power-signoff power-breakdown test-power-breakdown
 
 power-probe: revision
 	@mkdir -p $(REV_SIM)
@@ -790,3 +790,22 @@ power-probe: revision
 	  --file-list $(REV_SIM)/power_probe.f --log $(POWER_PROBE_LOG) --pass-line '^BENCH PASS' \
 	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/power_probe.f,ilminster_corr_tb) $$(cat $(REV_SIM)/workload_args.txt)
 
+# The power group alone, in a folder of its own, and its tables by group,
+# unit, clock level and enable register
+POWER_RUN     ?= $(BUILD)/signoff/$(REV)-power
+POWER_NETLIST ?= $(BUILD)/$(REV)/$(DESIGN_TOP)/layout/8_final.v
+POWER_OUT     ?= $(BUILD)/power/$(REV)
+POWER_NAME    ?= $(REV)
+TYPICAL_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_TYPICAL  := $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib)
+
+power-signoff:
+	signoff run signoff/$(DESIGN_TOP)_$(REV).toml --only power --out $(POWER_RUN)
+
+power-breakdown: power-probe
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  --liberty $(TYPICAL_LIB) $(SRAM_TYPICAL) --limits signoff/$(DESIGN_TOP).limits.toml \
+	  --probe $(POWER_PROBE_LOG) --name "$(POWER_NAME)" --out $(POWER_OUT)
+
+test-power-breakdown:
+	python3 -m unittest discover -s tests -p 'test_power_breakdown.py'

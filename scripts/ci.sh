@@ -36,6 +36,7 @@ step own-checks-test make -s test-checks
 step eco-changes-test make -s test-eco-changes
 step eco-patch-test make -s test-eco-patch
 step frozen-except-test make -s test-frozen-except
+step power-breakdown-test make -s test-power-breakdown
 step xcheck make -s xcheck
 
 # Partial-sum pipeline unit bench, in both simulators, and its bypass mutants
@@ -50,6 +51,7 @@ step function make -s function
 # whole testbench passes on its patched sources
 step eco1-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco1
 step eco2-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco2
+step power-probe make -s power-probe REV=eco2
 
 # Full-size flow through detailed routing, with its gates and the early run
 step flow make -s flow
