@@ -772,7 +772,8 @@ eco-equiv:
 
 # Load counts of the enable registers and the SRAM selects, on the workload
 # run of the revision's testbench with the probe bound into its RTL. The run
-# takes the plusargs that the sign-off power run takes.
+# takes the plusargs that the sign-off power run takes, and POWER_WINDOW_NS
+# ends the counts where that run ends.
 POWER_PROBE     := scripts/power/enable_probe.sv
 POWER_PROBE_LOG := $(REV_SIM)/power_probe.log
 
@@ -788,7 +789,8 @@ power-probe: revision
 	python3 -c '$(WORKLOAD_ARGS)' $(REV_DIR)/design.json > $(REV_SIM)/workload_args.txt
 	python3 scripts/run_simulation.py --sources $(REV_DIR)/rtl/*.sv $(addprefix $(REV_DIR)/,$(REV_BENCH)) $(POWER_PROBE) \
 	  --file-list $(REV_SIM)/power_probe.f --log $(POWER_PROBE_LOG) --pass-line '^BENCH PASS' \
-	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/power_probe.f,ilminster_corr_tb) $$(cat $(REV_SIM)/workload_args.txt)
+	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/power_probe.f,ilminster_corr_tb) $$(cat $(REV_SIM)/workload_args.txt) \
+	  $(if $(POWER_WINDOW_NS),+window_ns=$(POWER_WINDOW_NS))
 
 # The power group alone, in a folder of its own, and its tables by group,
 # unit, clock level and enable register
@@ -802,7 +804,10 @@ SRAM_TYPICAL  := $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25
 power-signoff:
 	signoff run signoff/$(DESIGN_TOP)_$(REV).toml --only power --out $(POWER_RUN)
 
-power-breakdown: power-probe
+WORKLOAD_NS := import json, sys; print(json.load(open(sys.argv[1]))["figures"]["workload_ns"])
+
+power-breakdown:
+	$(MAKE) -s power-probe POWER_WINDOW_NS=$$(python3 -c '$(WORKLOAD_NS)' $(POWER_RUN)/report.json)
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
 	  --liberty $(TYPICAL_LIB) $(SRAM_TYPICAL) --limits signoff/$(DESIGN_TOP).limits.toml \
 	  --probe $(POWER_PROBE_LOG) --name "$(POWER_NAME)" --out $(POWER_OUT)

@@ -383,6 +383,7 @@ def main(argv=None):
     parser.add_argument("--probe", required=True, help="log of the workload run with the enable probe")
     parser.add_argument("--name", required=True, help="run name for the tables' introductions")
     parser.add_argument("--title", default="Power tables", help="title of the document")
+    parser.add_argument("--least-width", type=int, default=4, help="narrowest bank that the plan gates, in bits")
     parser.add_argument("--out", required=True, help="folder for the tables")
     args = parser.parse_args(argv)
     try:
@@ -409,10 +410,15 @@ def breakdown(args):
     macro_mw = limits.get("power", {}).get("macro_mw", {})
     probe_rows, selects, window = read_probe(args.probe)
 
+    # The netlist leaves out fill, tap and decap cells, which the power table holds.
     netlist = read_netlist(args.netlist)
-    missing = sorted(set(instances_power) - set(netlist))
+    physical = {name for name, row in instances_power.items() if name not in netlist and PHYSICAL_CELL.search(row[0])}
+    missing = sorted(set(instances_power) - set(netlist) - physical)
     if missing:
         raise BreakdownError(f"netlist: no instance {missing[0]} of the power table ({len(missing)} missing)")
+    extra = sorted(set(netlist) - set(instances_power))
+    if extra:
+        raise BreakdownError(f"power table: no instance {extra[0]} of the netlist ({len(extra)} missing)")
     loads, drivers = net_loads(netlist)
     cells = read_liberty(args.liberty, {cell for cell, _ in netlist.values()} | {GATE, *REFERENCE_FLOPS})
 
@@ -456,6 +462,7 @@ def breakdown(args):
 
     # Units
     fixed = {name: ("clock tree" if port == "clk_core" else "clk_reg tree") for name, (port, _, _) in clock_cells.items()}
+    fixed |= {name: "fill, tap and decap cells" for name in physical}
     unit, by_name = assign_units(netlist, loads, drivers, fixed)
 
     # Clock-pin energy of every flop and macro clock pin
@@ -474,7 +481,7 @@ def breakdown(args):
 
     gate = _gate_figures(cells, period_ns)
     unit_rows = _unit_rows(instances_power, netlist, unit, groups, macros, macro_mw, clock_pin)
-    enable = _enable_rows(probe_rows, netlist, instances_power, unit, clock_pin, window, cells, gate)
+    enable = _enable_rows(probe_rows, netlist, instances_power, unit, clock_pin, window, cells, gate, args.least_width)
     sram = _sram_rows(selects, netlist, instances_power, clock_pin, cells, window, macro_mw, gate)
     measures = _measures(enable, sram, trees, instances_power, clock_cells, clock_pin, total_mw)
     plain = _plain_rows(netlist, unit, clock_pin, rates)
@@ -482,7 +489,7 @@ def breakdown(args):
         _group_table(group_mw, macro_extra, total_mw, figures, args.name),
         _unit_table(unit_rows, args.name),
         _clock_table(trees, netlist, instances_power, clock_cells, trunk_depth, args.name),
-        _enable_table(enable, args.name),
+        _enable_table(enable, args.name, args.least_width),
         _gate_table(gate, args.name),
         _sram_table(sram, args.name),
         _plain_table(plain, args.name),
@@ -683,9 +690,9 @@ def minimum_width(gate, figures, flop, duty):
     return None
 
 
-def _enable_rows(probe_rows, netlist, power, unit, clock_pin, window, cells, gate_figures):
+def _enable_rows(probe_rows, netlist, power, unit, clock_pin, window, cells, gate_figures, least_width):
     flops = collections.defaultdict(list)
-    plain = collections.Counter()
+    plain = collections.defaultdict(list)
     for name, (cell, pins) in netlist.items():
         match = FLOP_NAME.match(name)
         if not match or not _flop(name, cell):
@@ -693,14 +700,18 @@ def _enable_rows(probe_rows, netlist, power, unit, clock_pin, window, cells, gat
         if match["kind"].startswith("DFFE"):
             flops[match["base"]].append(name)
         else:
-            plain[match["base"]] += 1
+            plain[match["base"]].append(name)
     covered = set()
     banks = collections.OrderedDict()
     seconds = window["end_ns"] * 1e-9
     gate = cells[GATE]
     for row in probe_rows:
+        # A row on a register without an enable proposes one for it.
         names = flops.get(row["path"], [])
-        if not names and not plain[row["path"]]:
+        proposed = not names and bool(plain.get(row["path"]))
+        if proposed:
+            names = plain[row["path"]]
+        if not names:
             raise BreakdownError(f"probe: the netlist has no register {row['path']}")
         covered.add(row["path"])
         internal = sum(clock_pin[(name, "CLK")][0] * clock_pin[(name, "CLK")][1] for name in names) * 1e-9
@@ -708,6 +719,7 @@ def _enable_rows(probe_rows, netlist, power, unit, clock_pin, window, cells, gat
         key = (row["unit_path"], row["enable"])
         bank = banks.setdefault(key, {"unit": unit[names[0]] if names else unit_of_name(row["path"] + "."),
                                       "path": row["unit_path"], "enable": row["enable"], "registers": [],
+                                      "proposed": proposed,
                                       "bits": 0, "banks": row["banks"], "edges": row["edges"], "loads": row["loads"],
                                       "flops_mw": 0.0, "clock_pin_mw": 0.0, "pin_switching_mw": 0.0,
                                       "cycles": window["reg_cycles"] if "u_front_end" in row["path"] else window["core_cycles"]})
@@ -734,18 +746,24 @@ def _enable_rows(probe_rows, netlist, power, unit, clock_pin, window, cells, gat
         cost = gate_energy_pj(gate, gate_figures, bank["width"], pin_pf, bank["load_share"]) if bank["bits"] else 0.0
         bank["gate_mw"] = bank["banks"] * (edges_per_second * cost * 1e-9 + gate_figures["leakage_nw"] * 1e-6)
         bank["net_saving_mw"] = bank["raw_saving_mw"] - bank["gate_mw"]
-        bank["gated"] = bank["bits"] > 0 and bank["net_saving_mw"] > 0
+        bank["gated"] = bank["width"] >= least_width and bank["net_saving_mw"] > 0
     return list(banks.values())
 
 
-def _enable_table(banks, name):
+def _wildcard(path):
+    return re.sub(r"\[\d\]", "[*]", path)
+
+
+def _enable_table(banks, name, least_width):
     units = collections.OrderedDict()
     for bank in sorted(banks, key=lambda bank: _unit_key(bank)):
+        if bank["proposed"]:
+            continue
         row = units.setdefault(bank["unit"], collections.Counter())
         row["bits"] += bank["bits"]
         row["bit_loads"] += bank["duty"] * bank["bits"]
         row["flops_mw"] += bank["flops_mw"]
-        row["clock_pin_mw"] += bank["clock_pin_mw"] + bank["pin_switching_mw"]
+        row["clock_pin_mw"] += bank["clock_pin_mw"]
         if bank["gated"]:
             row["gates"] += bank["banks"]
             row["gated_bits"] += bank["bits"]
@@ -763,22 +781,35 @@ def _enable_table(banks, name):
                  total["gated_bits"], mw(total["gate_mw"]), mw(total["saving_mw"])))
     intro = (f"Enable registers by unit, {name}. Duty is the share of workload cycles in which a bit's load "
              "condition is true, weighted by bits. Flops is the enable flops' power in the run's instance table. "
-             "Clock pin is the internal power of their clock pins with the switching of the pins' own "
-             "capacitance. A bank is gated where its saving exceeds the power of its gate "
-             f"({GATE}), and the saving is net of the gates.")
+             "Clock pin is the internal power of their clock pins. A gate saves that power and the switching "
+             "of the pins' own capacitance in the edges that it holds back. A bank of at least "
+             f"{least_width} bits is gated where its saving exceeds the power of its gate ({GATE}), and the "
+             "saving is net of the gates.")
     sections = [rst_table("Enable registers by unit", intro,
                           ("Unit", "Bits", "Duty", "Flops", "Clock pin", "Gates", "Gated bits", "Gate mW", "Saving"),
                           body)]
 
+    merged = collections.OrderedDict()
+    for bank in banks:
+        key = (_wildcard(bank["path"]), "+".join(bank["registers"]), bank["proposed"])
+        row = merged.setdefault(key, collections.Counter())
+        row["copies"] += 1
+        row["bits"] += bank["bits"]
+        row["banks"] += bank["banks"]
+        row["edges"] += bank["edges"]
+        row["loads"] += bank["loads"]
+        row["cycles"] += bank["banks"] * bank["cycles"]
+        row["clock_pin_mw"] += bank["clock_pin_mw"]
+        row["net_saving_mw"] += bank["net_saving_mw"] if bank["gated"] else 0.0
+        row["gated"] += bank["gated"]
     body = []
-    for bank in sorted(banks, key=lambda bank: -bank["raw_saving_mw"]):
-        if bank["bits"] == 0:
-            continue
-        body.append((f"{bank['path']}: {'+'.join(bank['registers'])}", bank["bits"], bank["banks"],
-                     pct(bank["clock_share"]), pct(bank["duty"]), mw(bank["clock_pin_mw"] + bank["pin_switching_mw"]),
-                     mw(bank["net_saving_mw"]), "yes" if bank["gated"] else "no"))
-    intro = (f"Every enable register by its load condition, {name}, largest saving first. Clocked is the share of "
-             "cycles in which its clock reaches it today, and duty the share in which it loads.")
+    for (path, registers, proposed), row in sorted(merged.items(), key=lambda item: -item[1]["clock_pin_mw"]):
+        label = f"{path}: {registers}" + (" (no enable today)" if proposed else "")
+        body.append((label, row["bits"], row["banks"], pct(row["edges"] / row["cycles"]), pct(row["loads"] / row["cycles"]),
+                     mw(row["clock_pin_mw"]), mw(row["net_saving_mw"]), f"{row['gated']} of {row['copies']}"))
+    intro = (f"Every enable register by its load condition, {name}, by name across groups, engines and taps, "
+             "largest clock-pin power first. Clocked is the share of cycles in which its clock reaches it today, "
+             "and duty the share in which it loads. Gated counts the copies that the plan gates.")
     sections.append(rst_table("Enable registers", intro,
                               ("Registers", "Bits", "Banks", "Clocked", "Duty", "Clock pin", "Net saving", "Gated"),
                               body))
@@ -881,6 +912,8 @@ def _measures(enable, sram, trees, power, clock_cells, clock_pin, total_mw):
     sink_count = sum(len(sinks[name]) for name in leaves)
     on_leaves = {sink[0] for name in leaves for sink in sinks[name]}
     gated = [bank for bank in enable if bank["gated"]]
+    enabled = [bank for bank in gated if not bank["proposed"]]
+    proposed = [bank for bank in gated if bank["proposed"]]
     core_banks = [bank for bank in gated if set(bank["flops"]) <= on_leaves]
     moved = sum(bank["bits"] for bank in core_banks) + 2 * len(sram)
     added = sum(bank["banks"] for bank in core_banks) + len(sram)
@@ -891,9 +924,13 @@ def _measures(enable, sram, trees, power, clock_cells, clock_pin, total_mw):
     measures = {
         "sram_tie_off_mw": sum(row["tie_off_mw"] for row in sram),
         "sram_gating_mw": sum(max(0.0, row["clk0_saving_mw"]) for row in sram),
-        "enable_gating_mw": sum(bank["net_saving_mw"] for bank in gated),
-        "enable_gates": sum(bank["banks"] for bank in gated),
-        "enable_bits": sum(bank["bits"] for bank in gated),
+        "enable_gating_mw": sum(bank["net_saving_mw"] for bank in enabled),
+        "enable_gates": sum(bank["banks"] for bank in enabled),
+        "enable_bits": sum(bank["bits"] for bank in enabled),
+        "proposed_mw": sum(bank["net_saving_mw"] for bank in proposed),
+        "proposed_gates": sum(bank["banks"] for bank in proposed),
+        "proposed_bits": sum(bank["bits"] for bank in proposed),
+        "proposed_registers": sorted({_wildcard(bank["path"]) + "." + "+".join(bank["registers"]) for bank in proposed}),
         "leaf_mw": leaf_mw,
         "leaf_sink_pin_mw": sink_pin_mw,
         "leaf_sinks": sink_count,
@@ -905,7 +942,7 @@ def _measures(enable, sram, trees, power, clock_cells, clock_pin, total_mw):
         "chain_mw": sum(power[name][4] for name in chains) * 1e3,
     }
     by_unit = collections.Counter()
-    for bank in gated:
+    for bank in enabled:
         by_unit[bank["unit"]] += bank["net_saving_mw"]
     measures["enable_by_unit_mw"] = dict(by_unit)
     return measures
@@ -917,8 +954,11 @@ def _measure_table(measures, total_mw, name):
         ("SRAM clk0 gated by the select", measures["sram_gating_mw"]),
         (f"Enable registers gated, {measures['enable_gates']} gates on {measures['enable_bits']} bits",
          measures["enable_gating_mw"]),
+        (f"Registers given an enable and gated, {measures['proposed_gates']} gates on "
+         f"{measures['proposed_bits']} bits", measures["proposed_mw"]),
         (f"Clock leaves no longer needed, {measures['leaves_saved']} of {measures['leaves']}",
          measures["leaf_saving_mw"]),
+        (f"Chain cells of the clk_core tree removed, {measures['chain_cells']}", measures["chain_mw"]),
     ]
     left = total_mw
     body = []
@@ -927,8 +967,9 @@ def _measure_table(measures, total_mw, name):
         body.append((label, mw(saving), mw(left)))
     intro = (f"Savings that each measure is expected to bring, {name}, in the order they apply, from the "
              f"{total_mw:.2f} mW of the run. The clock leaves carry {measures['leaf_sinks']} sinks, of which "
-             f"{100 * measures['leaf_sinks_kept']:.1f}% stay on leaves once the gates take their banks. The "
-             f"{measures['chain_cells']} chain cells of the clk_core tree draw {measures['chain_mw']:.2f} mW.")
+             f"{100 * measures['leaf_sinks_kept']:.1f}% stay on leaves once the gates take their banks, and "
+             "the leaves' power less that of the sink pins falls in proportion. The registers given an enable "
+             f"are {', '.join(measures['proposed_registers']) or 'none'}.")
     return rst_table("Savings", intro, ("Measure", "Saving, mW", "Left, mW"), body)
 
 

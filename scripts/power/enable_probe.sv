@@ -11,6 +11,24 @@
 // RTL of the eco2 revision, and the names are the register paths of the
 // netlist below the bound instance.
 
+// The sign-off power run counts from time 0 to its own end, which comes
+// before the RTL run's, because the gate-level run takes the clock gate
+// from the kit and skips the gate edge counts and their idle window. So
+// +window_ns stops the counts at the power run's end, and 0 or no value
+// counts the whole run.
+package probe_window;
+
+  real end_ns = -1.0;
+
+  function automatic bit open_at(input real now_ns);
+    if (end_ns < 0.0 && !$value$plusargs("window_ns=%f", end_ns)) begin
+      end_ns = 0.0;
+    end
+    return end_ns == 0.0 || now_ns <= end_ns;
+  endfunction
+
+endpackage
+
 module enable_count #(
   parameter string REGISTER = "",
   parameter int    BANKS    = 1,
@@ -24,8 +42,10 @@ module enable_count #(
   longint loads = 0;
 
   always @(posedge clock) begin
-    edges += BANKS;
-    loads += loaded;
+    if (probe_window::open_at($realtime)) begin
+      edges += BANKS;
+      loads += loaded;
+    end
   end
 
   final $display("ENABLE %m %s %s %0d %0d %0d", REGISTER, ENABLE, BANKS, edges, loads);
@@ -40,11 +60,24 @@ module window_probe;
 
   longint core_cycles = 0;
   longint reg_cycles  = 0;
+  real    last_ns     = 0.0;
 
-  always @(posedge ilminster_corr.clk_core) core_cycles += 1;
-  always @(posedge ilminster_corr.clk_reg) reg_cycles += 1;
+  always @(posedge ilminster_corr.clk_core) begin
+    if (probe_window::open_at($realtime)) begin
+      core_cycles += 1;
+    end
+  end
 
-  final $display("WINDOW %0d %0d %.3f", core_cycles, reg_cycles, $realtime);
+  always @(posedge ilminster_corr.clk_reg) begin
+    if (probe_window::open_at($realtime)) begin
+      reg_cycles += 1;
+    end
+  end
+
+  final begin
+    last_ns = probe_window::open_at($realtime) ? $realtime : probe_window::end_ns;
+    $display("WINDOW %0d %0d %.3f", core_cycles, reg_cycles, last_ns);
+  end
 
 endmodule
 
@@ -61,9 +94,11 @@ module select_probe (
   longint writes   = 0;
 
   always @(posedge clk) begin
-    cycles   += 1;
-    selected += en;
-    writes   += en & we;
+    if (probe_window::open_at($realtime)) begin
+      cycles   += 1;
+      selected += en;
+      writes   += en & we;
+    end
   end
 
   final $display("SELECT %m %0d %0d %0d", cycles, selected, writes);
@@ -114,8 +149,12 @@ module engine_probe;
   enable_count #("epoch_full", 1)                  u_epoch_full     (corr_engine.engine_clk,
                                                                      corr_engine.tap_epoch | release_epoch);
 
-  // Read port, on the free clock
-  enable_count #("ctx_rdata", 1) u_ctx_rdata (corr_engine.clk, corr_engine.ctx_sel & !corr_engine.ctx_we);
+  // Read ports, on the free clock. The dump read register has no enable
+  // and needs its clock only while selected or while it still holds a word
+  // that the next edge clears.
+  enable_count #("ctx_rdata", 1)                   u_ctx_rdata    (corr_engine.clk, corr_engine.ctx_sel & !corr_engine.ctx_we);
+  enable_count #("dump_rd_data", 1, "read_select") u_dump_rd_data (corr_engine.clk,
+                                                                   corr_engine.dump_rd_sel | (corr_engine.dump_rd_data != '0));
 
 endmodule
 
@@ -158,8 +197,8 @@ module code_probe;
   enable_count #("count", 1)                  u_count          (code_generator.clk, write5 | step & count_load);
 
   // Bits 1 to 32 load with word 6 and bits 33 to 40 with word 7, so the
-  // delay line counts in bits.
-  enable_count #("delay", 40) u_delay (code_generator.clk, 32 * (write6 | step) + 8 * (write7 | step));
+  // delay line counts as two banks.
+  enable_count #("delay", 2) u_delay (code_generator.clk, (write6 | step) + (write7 | step));
 
 endmodule
 
