@@ -798,6 +798,8 @@ POWER_RUN     ?= $(BUILD)/signoff/$(REV)-power
 POWER_NETLIST ?= $(BUILD)/$(REV)/$(DESIGN_TOP)/layout/8_final.v
 POWER_OUT     ?= $(BUILD)/power/$(REV)
 POWER_NAME    ?= $(REV)
+POWER_TITLE   ?= Power tables of $(REV)
+POWER_FILE    ?= power_tables.rst
 TYPICAL_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_TYPICAL  := $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib)
 
@@ -810,7 +812,8 @@ power-breakdown:
 	$(MAKE) -s power-probe POWER_WINDOW_NS=$$(python3 -c '$(WORKLOAD_NS)' $(POWER_RUN)/report.json)
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
 	  --liberty $(TYPICAL_LIB) $(SRAM_TYPICAL) --limits signoff/$(DESIGN_TOP).limits.toml \
-	  --probe $(POWER_PROBE_LOG) --name "$(POWER_NAME)" --out $(POWER_OUT)
+	  --probe $(POWER_PROBE_LOG) --name "$(POWER_NAME)" --title "$(POWER_TITLE)" \
+	  --file-name $(POWER_FILE) --out $(POWER_OUT)
 
 test-power-breakdown:
 	python3 -m unittest discover -s tests -p 'test_power_breakdown.py'
