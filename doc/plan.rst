@@ -883,6 +883,461 @@ static drop of 9.2 mV, or 0.51%, on both rails.
 Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
 are estimates.
 
+9.1 Measured power of eco2
+--------------------------
+
+Run 017 measured the eco2 revision with the sign-off command's power group
+alone, on eco2's routed DEF (SHA-256 e130d4cc...) at commit 11531bb. The
+gate-level workload run lasts 474,413 ns, or 49,315 core cycles, and the
+typical corner gives 220.68 mW, equal to SO18 in every group. Table 14 gives
+the groups.
+
+.. list-table:: Table 14. Power of eco2 by group, run 017
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Power, mW
+   * - Clock network, 2,434 cells (clk_core tree of 2,333 buffers, one
+       antenna load and 84 gates, clk_reg tree of 16 buffers)
+     - 44.41
+   * - Registers, 19,593 flops
+     - 67.18
+   * - Combinational logic
+     - 8.36
+   * - SRAMs, Liberty power
+     - 45.74
+   * - SRAMs, 5 mW each
+     - 55.00
+   * - Total
+     - 220.68
+
+Nearly all of the registers' power is drawn at their clock pins. Read from
+the run's pin activity and the typical Liberty, the flops' clock pins take
+63.56 mW of the 67.18 mW, whether or not the flop loads a new value (run
+017). Table 15 gives the power by unit. Cells named by synthesis take the
+unit of their instance path, and the 24,898 cells that timing repair, the
+router and the ECOs added (2.38 mW) take the unit that most of their loads
+belong to. The engine and tap gates belong to the clock network.
+
+.. list-table:: Table 15. Power of eco2 by unit, run 017
+   :header-rows: 1
+   :widths: 28 11 10 12 12 9 9 9
+
+   * - Unit
+     - Cells
+     - Flops
+     - Registers, mW
+     - Clock pins, mW
+     - Logic, mW
+     - SRAM, mW
+     - Total, mW
+   * - Correlator engines, 14
+     - 60,315
+     - 12,614
+     - 35.44
+     - 32.16
+     - 6.61
+     -
+     - 42.05
+   * - Context schedulers, 2
+     - 6,038
+     - 1,246
+     - 6.01
+     - 5.92
+     - 0.33
+     -
+     - 6.34
+   * - Partial-sum pipelines, 2
+     - 15,615
+     - 2,534
+     - 11.98
+     - 11.92
+     - 0.35
+     -
+     - 12.33
+   * - Product units, 2
+     - 7,684
+     - 652
+     - 2.77
+     - 2.73
+     - 0.35
+     -
+     - 3.13
+   * - Record queues, 2, and merge
+     - 3,433
+     - 789
+     - 3.28
+     - 3.28
+     - 0.14
+     -
+     - 3.43
+   * - Capture unit, with time mark and gain control
+     - 2,269
+     - 507
+     - 2.38
+     - 2.34
+     - 0.16
+     -
+     - 2.54
+   * - Register port
+     - 3,026
+     - 403
+     - 1.60
+     - 1.58
+     - 0.12
+     -
+     - 1.72
+   * - Result buffer
+     - 3,131
+     - 481
+     - 2.16
+     - 2.11
+     - 0.18
+     -
+     - 2.33
+   * - SRAMs, 11, with their read registers
+     - 1,295
+     - 363
+     - 1.54
+     - 1.50
+     - 0.11
+     - 100.74
+     - 102.39
+   * - Reset synchronizers
+     - 19
+     - 4
+     - 0.02
+     - 0.01
+     - 0.00
+     -
+     - 0.02
+   * - Clock trees, clk_core and clk_reg
+     - 2,436
+     -
+     -
+     -
+     -
+     -
+     - 44.41
+   * - Total, with 129,920 fill, tap and decap cells and a tie cell
+     - 235,182
+     - 19,593
+     - 67.18
+     - 63.56
+     - 8.36
+     - 100.74
+     - 220.68
+
+Each engine takes 2.76 to 3.08 mW. The clock trees' row holds the 84 gates,
+which the engines contain.
+
+The clk_core tree has 20 levels, counted in cells from the port, and a gate
+counts as a level. Its trunk is the 50 cells of levels 1 to 10, above the
+engine gates of level 11. Leaves are the cells that drive flop or SRAM clock
+pins, at levels 15 to 20, and the intermediate cells drive other clock cells.
+A chain cell drives one clock cell and no sink, so it only adds delay. Table
+16 gives the parts.
+
+.. list-table:: Table 16. Clock network of eco2 by part, run 017
+   :header-rows: 1
+   :widths: 34 14 18 16 18
+
+   * - Part
+     - Cells
+     - Power, mW
+     - Chain cells
+     - Chain power, mW
+   * - Trunk, levels 1 to 10
+     - 50
+     - 1.38
+     - 34
+     - 0.74
+   * - Intermediate cells
+     - 816
+     - 14.51
+     - 400
+     - 3.11
+   * - Leaves
+     - 1,468
+     - 27.68
+     -
+     -
+   * - Gates
+     - 84
+     - 0.58
+     -
+     -
+   * - clk_reg tree
+     - 16
+     - 0.27
+     - 3
+     - 0.05
+   * - Total
+     - 2,434
+     - 44.41
+     - 437
+     - 3.90
+
+The leaves drive 19,474 sinks, 19,452 flops and the 22 SRAM clock pins, and
+10.06 mW of their 27.68 mW is the switching of the sink pins themselves (run
+017).
+
+The typical SRAM Liberty charges each clock pin 9.59 pJ an edge on the
+32x256 macro and 13.81 pJ on the 32x512 macro, whatever csb0 or csb1 is. So
+clk0 and clk1 take 22.81 mW each, 45.62 mW of the SRAMs' 45.74 mW, although
+port 1 never reads and port 0 is selected in few cycles. The selects come
+from the workload run of the eco2 RTL with a probe bound into its modules,
+counted up to the power run's end at 474,413 ns (``make power-breakdown``).
+Table 17 gives them.
+
+.. list-table:: Table 17. SRAM selects and clock-pin power, run 017
+   :header-rows: 1
+   :widths: 34 10 20 18 18
+
+   * - SRAMs
+     - Count
+     - csb0 low, share of cycles
+     - clk0, mW each
+     - clk1, mW each
+   * - Sample buffers
+     - 4
+     - 7.79% to 7.89%
+     - 1.99
+     - 1.99
+   * - Context stores
+     - 2
+     - 5.02% and 5.10%
+     - 1.99
+     - 1.99
+   * - Partial-sum banks
+     - 4
+     - 4.04%
+     - 1.99
+     - 1.99
+   * - Result buffer
+     - 1
+     - 20.25%
+     - 2.87
+     - 2.87
+
+Of the 19,593 flops, 14,826 are enable flops, whose hold logic feeds back
+the old value while the flop is clocked on every edge of its clock. The
+probe counts, for every enable register and load condition, the edges of the
+clock that reaches the register and the edges at which it loads. Table 18
+gives them by unit. Clocked is the share of cycles in which the clock reaches
+the bits, and duty the share in which they load, both weighted by bits. The
+saving is that of gating every bank of at least four bits that pays (section
+9.2), net of its gates, and includes the switching of the flops' clock pins.
+
+.. list-table:: Table 18. Enable registers of eco2 by unit, run 017
+   :header-rows: 1
+   :widths: 28 10 11 10 15 10 16
+
+   * - Unit
+     - Bits
+     - Clocked
+     - Duty
+     - Clock pins, mW
+     - Gates
+     - Saving, mW
+   * - Correlator engines, 14
+     - 8,834
+     - 55.0%
+     - 8.38%
+     - 22.04
+     - 350
+     - 20.92
+   * - Context schedulers, 2
+     - 1,154
+     - 100%
+     - 2.58%
+     - 5.47
+     - 52
+     - 5.74
+   * - Partial-sum pipelines, 2
+     - 2,092
+     - 100%
+     - 0.41%
+     - 9.93
+     - 190
+     - 10.58
+   * - Product units, 2
+     - 382
+     - 100%
+     - 1.36%
+     - 1.59
+     - 14
+     - 1.72
+   * - Record queues, 2, and merge
+     - 789
+     - 100%
+     - 0.41%
+     - 3.28
+     - 18
+     - 3.59
+   * - Capture unit
+     - 439
+     - 100%
+     - 3.97%
+     - 2.01
+     - 19
+     - 2.12
+   * - Register port
+     - 337
+     - 100%
+     - 2.75%
+     - 1.40
+     - 13
+     - 1.51
+   * - Result buffer
+     - 447
+     - 100%
+     - 3.78%
+     - 1.95
+     - 11
+     - 2.08
+   * - SRAM read registers, 11
+     - 352
+     - 100%
+     - 4.51%
+     - 1.46
+     - 11
+     - 1.54
+   * - Total
+     - 14,826
+     - 73.2%
+     - 5.71%
+     - 49.12
+     - 678
+     - 49.79
+
+The engines' enable registers sit behind the engine gate, open in 58.7% of
+the cycles, and the tap dump words behind the tap gates, open in 47.3%.
+The tap pass and epoch dump words, 4,480 bits, load once a pass or at an
+epoch and draw 10.40 mW at their clock pins. The partial-sum channel state
+(theta, block count, integration count and previous-prompt flag, 1,568 bits)
+loads on 0.01% of its edges and draws 7.70 mW. Only the code NCO phase, the
+carrier phase and the delay line load on most of their edges (85% of the
+engine clock), and gating them saves 0.30 mW in all (run 017). The
+document Run 017: power tables of eco2 gives every register.
+
+9.2 Power plan of the lp revision
+---------------------------------
+
+The lp revision keeps the function, outline, pins, SRAMs and constraints of
+eco2, and must draw at most 190 mW on the workload at the typical corner,
+the SRAMs' 5 mW each included. It gates clocks where run 017 shows clock
+power spent on edges that change nothing.
+
+A sky130_fd_sc_hd__sdlclkp_4 in front of a bank costs energy on every edge of
+its own clock: 0.0273 pJ at its clock pin and 0.0139 pJ for that pin's
+4.28 fF at 1.8 V, 0.0412 pJ in all. On each edge that it passes, its output
+adds about 0.052 pJ. Each flop of the bank saves 0.0398 pJ at its clock pin
+(sky130_fd_sc_hd__sdfxtp_1) and 0.0058 pJ for its 1.78 fF pin, 0.0455 pJ, on
+every edge that the gate holds back. A bank of N flops that loads on a share
+s of its clock's edges therefore pays when
+
+    N (1 - s) 0.0455 pJ > 0.0412 pJ + s 0.052 pJ
+
+with the energies of the typical Liberty read at 0.1 ns of slew. Table 19
+gives the least N.
+
+.. list-table:: Table 19. Least bank width at which a gate pays
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Load share s
+     - Least width N, bits
+   * - 0
+     - 1
+   * - 0.10
+     - 2
+   * - 0.25
+     - 2
+   * - 0.50
+     - 3
+   * - 0.75
+     - 8
+   * - 0.90
+     - 20
+
+A gate's own clock pin costs about as much as one flop's, so at the load
+shares of eco2, nearly all under 5%, one flop already pays. The plan gates
+banks of at least four bits, so that each gate is worth its enable logic and
+its place, and leaves 80 narrower banks that would save 0.29 mW (run 017).
+
+Table 20 gives the savings that each measure is expected to bring, in the
+order in which they apply.
+
+.. list-table:: Table 20. Savings of the lp revision, from run 017
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Measure
+     - Saving, mW
+     - Left, mW
+   * - eco2 as measured
+     -
+     - 220.68
+   * - clk1 of the 11 SRAMs tied off
+     - 22.83
+     - 197.85
+   * - clk0 of each SRAM gated by its select, 11 gates
+     - 21.05
+     - 176.80
+   * - Enable banks of at least four bits gated, 678 gates on 14,707 bits
+     - 49.79
+     - 127.01
+   * - Engine dump read registers gated, 14 gates on 448 bits
+     - 2.44
+     - 124.57
+   * - Clock leaves no longer needed, 1,085 of 1,468
+     - 13.02
+     - 111.55
+   * - Chain cells of the clk_core tree removed, 434
+     - 3.85
+     - 107.70
+
+The two SRAM measures alone bring the block to 176.80 mW, 13.2 mW under the
+goal, and with the enable gates it draws 127.01 mW. The clock tree's figures
+are the least certain, and the goal does not rest on them.
+
+Port 1 of each SRAM never reads, so clk1 is tied to 0 and its pin draws
+nothing. The gate in front of clk0 takes the registered select that drives
+csb0, so it passes exactly the edges at which the macro is selected, and the
+falling edge after each. The read register behind each macro is gated by its
+own read flag with the enable banks.
+
+Each gated enable bank takes a gate whose enable is the bank's load
+condition, and its flops lose their hold logic. The saving counts the gates'
+2.43 mW but not their enable logic nor the hold logic removed. Banks with a
+condition of their own per entry (the 28 channels of each partial-sum
+pipeline, the entries of the record queues, the result buffer's queue and
+the time-mark queue, the words of the load and read slots) take one gate
+per entry.
+
+The dump read register of each engine has no enable and runs on the free
+clock, so that a read never returns data held from before the engine gate
+closed. It needs its clock only while the partial-sum unit selects the
+engine or while it holds a word that the next edge clears, in 2.68% of the
+cycles (run 017).
+
+Once the gates take their banks, 26.1% of today's 19,474 leaf sinks, the
+gates included, stay on leaves. The leaves' power without that of the sink
+pins, 17.62 mW, is taken to fall in proportion, which gives 13.02 mW and
+1,085 leaves. The chain cells pad every branch to the depth of the tap
+accumulators behind two gates. With nearly every flop behind a gate, the
+designed tree needs no such padding, and today's 434 chain cells draw
+3.85 mW (run 017). The levels above the leaves shrink with them, which Table 20
+does not count.
+
+The lp revision is measured as eco2 was, with a power group run of its own
+and the probe, which ``make power-signoff power-breakdown`` run for eco2.
+The probe's load conditions follow the eco2 RTL and change with it. Power
+and the SRAM figures rest on the SRAMs' typical view and 5 mW each, so they
+are estimates.
+
 10 Late changes
 ===============
 
@@ -900,9 +1355,9 @@ thus extended by H samples. STATUS[8] is a write-1-to-clear bit that sets on
 each sample treated as blanked. The change is about 50 gates and 9 flops
 (the field, the counter and the status bit).
 
-Table 14 lists what the base revision provides for these changes.
+Table 21 lists what the base revision provides for these changes.
 
-.. list-table:: Table 14. Provisions for the changes
+.. list-table:: Table 21. Provisions for the changes
    :header-rows: 1
    :widths: 60 20 20
 
@@ -948,7 +1403,7 @@ Each change is a script on the routed database that moves or resizes at most
 frozen. New flops are placed in the room kept for their change (ECO 2's by
 the capture unit's blanking logic), join existing clock leaves there and are
 stitched into the nearest scan chain. Each change is proved equivalent to the changed RTL and
-signed off again with the same limits. Table 15 lists the sign-off variants.
+signed off again with the same limits. Table 22 lists the sign-off variants.
 
 A change adds only its new function, so that every existing cell whose
 function it does not alter stays. Its added logic is a small module under
@@ -975,7 +1430,7 @@ registered blank flag except its scan data input, and the read of the new
 field and bit is ORed into the existing read select of bits 11 to 8, which
 read zero at those addresses before.
 
-.. list-table:: Table 15. Sign-off variants
+.. list-table:: Table 22. Sign-off variants
    :header-rows: 1
    :widths: 20 50 30
 
@@ -1032,10 +1487,10 @@ a move beyond D means that the room beside the new cells ran out or that the
 cell moved for another reason, and the table is not written until the move
 is understood.
 
-Table 16 gives the moves in the layouts of run 009. That run wrote no change
+Table 23 gives the moves in the layouts of run 009. That run wrote no change
 record, so the figures come from the difference of the routed DEFs.
 
-.. list-table:: Table 16. Moves by legalization, run 009
+.. list-table:: Table 23. Moves by legalization, run 009
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1065,10 +1520,10 @@ as it goes.
 ==============================
 
 The design differs from the first plan where its second review or the
-testbench found a failing case or a field did not fit. Table 17 lists the
+testbench found a failing case or a field did not fit. Table 24 lists the
 changes, and the Ilminster-CORR design review gives the cases.
 
-.. list-table:: Table 17. Changes from the first plan
+.. list-table:: Table 24. Changes from the first plan
    :header-rows: 1
    :widths: 50 50
 
