@@ -135,13 +135,14 @@ The test command is
 
 which runs the model's unit tests, the document build, the own checks' unit
 tests (floorplan, route, X, scan, skew, utilization, ECO room, ECO change
-count, ECO patch and frozen table, abstract and constraint checks), the X check, the
+count, ECO patch and frozen table, power breakdown, abstract and constraint checks), the X check, the
 partial-sum unit testbench in both simulators with its bypass mutants, the
 sign-off command's function checks (lock, design, bench, coverage, mutants),
 the function steps of both ECO revisions (each revision's own testbench run
 fails on the RTL before it, the whole testbench passes on its patched
 sources, and the partial-sum unit testbench passes on them in both
-simulators and, for eco1, fails on the wrapping add before it), the full-size flow through detailed routing with its gates and the
+simulators and, for eco1, fails on the wrapping add before it), the enable
+probe on the eco2 RTL, the full-size flow through detailed routing with its gates and the
 early sign-off run, equivalence of the routed netlist with the RTL, the scan
 shift, skew and utilization checks and the pin-order check, and ends with a
 count of passed and failed steps.
@@ -159,7 +160,10 @@ eco REV=eco1` (or eco2), `make revision REV=...` (a revision's patched
 sources under build/rev), `make eco-density`, `make handoff` (views for chip
 integration, see the Ilminster-CORR integration guide), `make handoff-hold`
 (hold slack from every input on the written views at ff), `make function`,
-`make cases` (regenerates the test cases from the model).
+`make cases` (regenerates the test cases from the model), `make power-signoff
+power-breakdown REV=eco2` (the power group alone, and its split by group,
+unit, clock level and enable register with the enable duties of the
+workload, run 017).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, KLayout, Python 3 and, for the ECO patch's proofs, Z3, and the
