@@ -886,3 +886,54 @@ check-lp-abstract:
 	python3 scripts/check_abstract.py --lef $(LP_HANDOFF_DIR)/$(DESIGN_TOP).lef \
 	  --against $(LP_HANDOFF_FROM)/$(DESIGN_TOP).lef
 	python3 scripts/pin_order.py --check --def $(LP_LAYOUT_DIR)/8_final.def --out $(LP_HANDOFF_FROM)/$(DESIGN_TOP)_pins.txt
+
+# ----------------------------------------------------------------------------
+# Power plan
+# ----------------------------------------------------------------------------
+
+# Load counts of the enable registers and the SRAM selects, on the workload
+# run of the revision's testbench with the probe bound into its RTL. The run
+# takes the plusargs that the sign-off power run takes, and POWER_WINDOW_NS
+# ends the counts where that run ends.
+POWER_PROBE     := scripts/power/enable_probe.sv
+POWER_PROBE_LOG := $(REV_SIM)/power_probe.log
+
+# The sign-off command adds the first clock's period to the run's plusargs.
+WORKLOAD_ARGS := import json, sys; design = json.load(open(sys.argv[1])); \
+  runs = [run for run in design["bench"]["plusargs"] if "test=workload" in run]; \
+  print(runs[0], "+period_ns=%g" % design["clocks"][0]["period_ns"])
+
+.PHONY: power-probe power-signoff power-breakdown test-power-breakdown
+
+power-probe: revision
+	@mkdir -p $(REV_SIM)
+	python3 -c '$(WORKLOAD_ARGS)' $(REV_DIR)/design.json > $(REV_SIM)/workload_args.txt
+	python3 scripts/run_simulation.py --sources $(REV_DIR)/rtl/*.sv $(addprefix $(REV_DIR)/,$(REV_BENCH)) $(POWER_PROBE) \
+	  --file-list $(REV_SIM)/power_probe.f --log $(POWER_PROBE_LOG) --pass-line '^BENCH PASS' \
+	  -- $(call SIM_FOUR_STATE,$(REV_SIM)/power_probe.f,ilminster_corr_tb) $$(cat $(REV_SIM)/workload_args.txt) \
+	  $(if $(POWER_WINDOW_NS),+window_ns=$(POWER_WINDOW_NS))
+
+# The power group alone, in a folder of its own, and its tables by group,
+# unit, clock level and enable register
+POWER_RUN     ?= $(BUILD)/signoff/$(REV)-power
+POWER_NETLIST ?= $(BUILD)/$(REV)/$(DESIGN_TOP)/layout/8_final.v
+POWER_OUT     ?= $(BUILD)/power/$(REV)
+POWER_NAME    ?= $(REV)
+POWER_TITLE   ?= Power tables of $(REV)
+POWER_FILE    ?= power_tables.rst
+SRAM_TYPICAL  := $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib)
+
+power-signoff:
+	signoff run signoff/$(DESIGN_TOP)_$(REV).toml --only power --out $(POWER_RUN)
+
+WORKLOAD_NS := import json, sys; print(json.load(open(sys.argv[1]))["figures"]["workload_ns"])
+
+power-breakdown:
+	$(MAKE) -s power-probe POWER_WINDOW_NS=$$(python3 -c '$(WORKLOAD_NS)' $(POWER_RUN)/report.json)
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  --liberty $(TYPICAL_LIB) $(SRAM_TYPICAL) --limits signoff/$(DESIGN_TOP).limits.toml \
+	  --probe $(POWER_PROBE_LOG) --name "$(POWER_NAME)" --title "$(POWER_TITLE)" \
+	  --file-name $(POWER_FILE) --out $(POWER_OUT)
+
+test-power-breakdown:
+	python3 -m unittest discover -s tests -p 'test_power_breakdown.py'

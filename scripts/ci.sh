@@ -47,6 +47,7 @@ step eco-changes-test make -s test-eco-changes
 step eco-patch-test make -s test-eco-patch
 step frozen-except-test make -s test-frozen-except
 step revision-test make -s test-revision
+step power-breakdown-test make -s test-power-breakdown
 step xcheck make -s xcheck
 
 # Partial-sum pipeline unit bench, in both simulators, and its bypass mutants
@@ -61,6 +62,7 @@ step function make -s function
 # whole testbench passes on its patched sources
 step eco1-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco1
 step eco2-function make -s eco-test-on-base eco-bench eco-psum-unit REV=eco2
+step power-probe make -s power-probe REV=eco2
 
 # lp: its tree against eco2's, eco2's bench on it and its function checks
 step lp-revision make -s revision REV=lp

@@ -146,20 +146,21 @@ The test command is
 
 which runs the model's unit tests, the document build, the own checks' unit
 tests (floorplan, route, X, scan, skew, utilization, ECO room, ECO change
-count, ECO patch and frozen table, revision tree, abstract and constraint
-checks), the X check, the partial-sum unit testbench in both simulators with
-its bypass mutants, the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the function steps of both ECO revisions (each
-revision's own testbench run fails on the RTL before it, the whole testbench
-passes on its patched sources, and the partial-sum unit testbench passes on
-them in both simulators and, for eco1, fails on the wrapping add before it),
-the lp revision's tree, eco2's whole testbench and the partial-sum unit
-testbench on it, and the sign-off command's function checks on its
-configuration, the full-size flow through detailed routing with its gates
-and the early sign-off run, equivalence of the routed netlist with the RTL,
-the scan shift, skew and utilization checks and the pin-order check, and
-ends with a count of passed and failed steps. A step whose check stands open
-on signoff/pending counts in neither and is named before the count.
+count, ECO patch and frozen table, revision tree, power breakdown, abstract
+and constraint checks), the X check, the partial-sum unit testbench in both
+simulators with its bypass mutants, the sign-off command's function checks
+(lock, design, bench, coverage, mutants), the function steps of both ECO
+revisions (each revision's own testbench run fails on the RTL before it, the
+whole testbench passes on its patched sources, and the partial-sum unit
+testbench passes on them in both simulators and, for eco1, fails on the
+wrapping add before it), the enable probe on the eco2 RTL, the lp revision's
+tree, eco2's whole testbench and the partial-sum unit testbench on it, and
+the sign-off command's function checks on its configuration, the full-size
+flow through detailed routing with its gates and the early sign-off run,
+equivalence of the routed netlist with the RTL, the scan shift, skew and
+utilization checks and the pin-order check, and ends with a count of passed
+and failed steps. A step whose check stands open on signoff/pending counts
+in neither and is named before the count.
 
 `make signoff` rebuilds the base layout to GDS, runs the own checks and the
 base revision's whole sign-off run with --record, and then, for eco1 and
@@ -176,7 +177,10 @@ mode alone. Other targets: `make flow`, `make layout` (GDS and pictures),
 sources under build/rev), `make eco-density`, `make handoff` (views for chip
 integration, see the Ilminster-CORR integration guide), `make handoff-hold`
 (hold slack from every input on the written views at ff), `make function`,
-`make cases` (regenerates the test cases from the model).
+`make cases` (regenerates the test cases from the model), `make power-signoff
+power-breakdown REV=eco2` (the power group alone, and its split by group,
+unit, clock level and enable register with the enable duties of the
+workload, run 017).
 
 The low-power revision lp is eco2's function in a new implementation
 (clock-gated enable registers, gated SRAM clocks and a clock tree of its
