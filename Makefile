@@ -589,9 +589,10 @@ PSUM_UNIT_DIR     ?= $(CHECK_DIR)/psum_unit
 PSUM_UNIT_ROOT    ?=
 PSUM_UNIT_RTL     ?= $(PSUM_UNIT_ROOT)rtl/psum_pipeline.sv
 PSUM_UNIT_SOURCES  = $(addprefix $(PSUM_UNIT_ROOT),rtl/sine_table.sv rtl/phase_rotator.sv rtl/product_unit.sv \
-                       rtl/record_queue.sv) \
+                       rtl/record_queue.sv rtl/clock_gate.sv) \
                      $(PSUM_UNIT_RTL) $(addprefix $(PSUM_UNIT_ROOT),rtl/sram_256x32.sv tb/models/model_counts.sv \
-                       tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/psum_pipeline_tb.sv)
+                       tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.sv \
+                       tb/psum_pipeline_tb.sv)
 
 .PHONY: psum-unit psum-unit-verilator test-psum-unit
 

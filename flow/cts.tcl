@@ -33,13 +33,25 @@ pad_eco_sites
 # Each SRAM's port 0 clock pin leaves the net for the tree and joins the leaf
 # of its own read register afterwards. Port 1 is never selected and carries
 # no timed path, so its clock pins stay on the net and the tree builder gives
-# them a macro tree of their own, away from the flops' leaves.
+# them a macro tree of their own, away from the flops' leaves. A port 0
+# clock that a clock gate of the SRAM wrapper drives stays on its gate, and
+# the tree builder takes the pin as a sink behind it.
+proc driven_by_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set wrapper [regsub {\.u_macro$} [string map {\\ ""} [$macro getName]] ""]
   set pin [$macro findITerm clk0]
+  if {[driven_by_clock_gate [$pin getNet]]} continue
   lappend sram_clocks $pin $wrapper
   $pin disconnect
 }
