@@ -62,12 +62,14 @@ foreach macro [$block getInsts] {
     set flop [dict get $bits $wrapper $bit]
     [$iterm getNet] setDoNotTouch 1
 
-    # The register's data comes through a hold mux that only it reads.
+    # The register's data comes through a hold mux that only it reads, or
+    # straight from the SRAM pin where a clock gate holds the register.
     set cells [list $flop]
     set data [[$flop findITerm D] getNet]
     foreach term [$data getITerms] {
       set driver [$term getInst]
-      if {[$term isOutputSignal] && $driver ne $flop && [llength [$data getITerms]] == 2} {
+      if {[$term isOutputSignal] && $driver ne $flop && ![[$driver getMaster] isBlock]
+          && [llength [$data getITerms]] == 2} {
         set cells [list $driver $flop]
       }
     }
