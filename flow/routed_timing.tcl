@@ -61,6 +61,12 @@ check_setup -verbose > $reports/check_setup.rpt
 
 # Worst paths with the stage that takes most of each: the largest step of
 # arrival along the data path, a cell arc or the wire into a pin.
+# A path that ends at an output port takes its last step from the port's wire.
+set output_ports [dict create]
+foreach port [all_outputs] {
+  dict set output_ports [get_full_name $port] 1
+}
+
 proc write_worst_paths {path_delay count file} {
   set ends [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
   set ends [lrange [lsort -real -command {apply {{a b} {
@@ -83,6 +89,9 @@ proc write_worst_paths {path_delay count file} {
         if {[get_property $pin direction] eq "input"} {
           set wires [expr {$wires + $step}]
           set name "wire:[get_full_name $pin]"
+        } elseif {[dict exists $::output_ports [get_full_name $pin]]} {
+          set wires [expr {$wires + $step}]
+          set name "port:[get_full_name $pin]"
         } else {
           set cells [expr {$cells + $step}]
           set instance [get_property $pin instance]
