@@ -44,4 +44,5 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 015   058e7a1   14       sign-off       0         0         +0.096      0         0      1,166,873    SO17, eco1: release run, SIGNOFF PASS
 015   058e7a1   14       sign-off       0         0         +0.095      0         0      1,168,884    SO18, eco2: release run, SIGNOFF PASS
 015   058e7a1   14       hand-off       n/a       n/a       +0.014 ff   n/a       n/a    n/a          base and eco2 views, hold from reg_addr[4]
+018   e3d8ef8   14       clock tree     -0.073    n/a       -0.031 ff   n/a       n/a    n/a          lp tree step on the base placement, no repair
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
