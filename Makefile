@@ -151,7 +151,7 @@ stitch: place
 
 cts: stitch
 	@$(STAMP) $(B)/stamps/cts.stamp \
-	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) \
+	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl flow/cts_base.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
 	  --settings $(CORNER_SETTINGS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/6_cts.log flow/cts.tcl
 
@@ -838,7 +838,10 @@ LP_TREE       := $(BUILD)/rev/lp
 LP_BUILD      := $(BUILD)/lp
 LP_LAYOUT_DIR := $(LP_BUILD)/$(DESIGN_TOP)/layout
 
-LAYOUT_SETTINGS_lp ?= $(wildcard flow/lp_settings.tcl)
+LAYOUT_SETTINGS_lp ?= flow/lp_settings.tcl
+
+# Files that the settings source, which the stages take as inputs too
+LAYOUT_INPUTS_lp ?= flow/cts_lp.tcl
 
 # Aims of lp's clock tree: clk_core reaches every flop and SRAM clock pin
 # within 3.5 ns at ss, with the base revision's skew limit. The other limits
@@ -867,7 +870,7 @@ LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
 
 $(addprefix lp-,$(LP_TARGETS)): lp-%:
 	$(MAKE) -s revision REV=lp
-	$(MAKE) $(LP_FIRST_$*) $* BUILD=$(LP_BUILD) ENGINES=$(FROZEN_ENGINES) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_lp) \
+	$(MAKE) $(LP_FIRST_$*) $* BUILD=$(LP_BUILD) ENGINES=$(FROZEN_ENGINES) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_lp) LAYOUT_INPUTS="$(LAYOUT_INPUTS_lp)" \
 	  RTL_FILES="$$(ls $(LP_TREE)/rtl/*.sv | tr '\n' ' ')" $(LP_ARGS_$*)
 
 lp-function:

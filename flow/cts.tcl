@@ -26,67 +26,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pad_eco_sites
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# A macro sink would get a tree of its own, balanced apart from the flops.
-# Each SRAM's port 0 clock pin leaves the net for the tree and joins the leaf
-# of its own read register afterwards. Port 1 is never selected and carries
-# no timed path, so its clock pins stay on the net and the tree builder gives
-# them a macro tree of their own, away from the flops' leaves. A port 0
-# clock that a clock gate of the SRAM wrapper drives stays on its gate, and
-# the tree builder takes the pin as a sink behind it.
-proc driven_by_clock_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set block [ord::get_db_block]
-set sram_clocks {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set wrapper [regsub {\.u_macro$} [string map {\\ ""} [$macro getName]] ""]
-  set pin [$macro findITerm clk0]
-  if {[driven_by_clock_gate [$pin getNet]]} continue
-  lappend sram_clocks $pin $wrapper
-  $pin disconnect
-}
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The skew bound keeps the tree builder from spending skew on timing. At
-# 0.40 ns the builder pads less and inserts 1.1 ns less at ss, but its leaves
-# then broke sign-off's clock slew limit of 150 ps at tt, also when aimed at
-# 150 ps at ss (run 007).
+# A revision's own layout settings may replace the tree's options, or the
+# whole tree step with a script of its own.
 set cts_options {-max_skew 0.15}
-
-# A revision's own layout settings may replace the options.
+set cts_step    [file join [file dirname [info script]] cts_base.tcl]
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
 }
-clock_tree_synthesis {*}$cts_options
 
-set registers [dict create]
-foreach inst [$block getInsts] {
-  set path [string map {\\ ""} [$inst getName]]
-  if {[regexp {^(.*)\.rdata_q\[0\]} $path -> wrapper]} {
-    dict set registers $wrapper $inst
-  }
-}
-foreach {pin wrapper} $sram_clocks {
-  if {![dict exists $registers $wrapper]} {
-    error "cts: no rdata_q\[0\] in $wrapper"
-  }
-  set leaf [[[dict get $registers $wrapper] findITerm CLK] getNet]
-  $pin connect $leaf
-  puts "cts: [[$pin getInst] getName] clocked from [$leaf getName]"
-}
+source $cts_step
 
 report_cts -out_file $reports/cts.rpt
 
