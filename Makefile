@@ -686,7 +686,7 @@ eco-stages: synth
 	       --routed $(ECO_FROM_DIR)/layout/8_final.v --liberty $(SLOW_LIB) $(SRAM_LIBS) --revision $(REV) \
 	       --patch $(LAYOUT_DIR)/eco_patch.tcl --report $(LAYOUT_DIR)/eco_patch.rpt
 	@$(STAMP) $(B)/stamps/eco.stamp \
-	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl \
+	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl scripts/eco_rounds.py \
 	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) \
 	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_SITE=$(ECO_SITE_$(REV)) \
 	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
@@ -751,6 +751,12 @@ frozen-except-check:
 
 test-frozen-except:
 	python3 -m unittest discover -s tests -p 'test_frozen_except.py'
+
+# Existing cells that an ECO repair round changed outside its open set;
+# flow/eco.tcl runs the check after every round.
+.PHONY: test-eco-rounds
+test-eco-rounds:
+	python3 -m unittest discover -s tests -p 'test_eco_rounds.py'
 
 # Equivalence of a revision in two steps: its synthesis against its RTL, as
 # for the base, then the layout change against that synthesis. Run with BUILD

@@ -959,8 +959,20 @@ The patch takes an existing net in place of a new gate wherever random
 patterns of two seeds agree and a solver proves the two equal, and places a
 new gate that drives an existing pin beside that pin. Repair sizes and
 buffers the new cells and buffers the nets that they share with existing
-cells, but leaves the existing cells as they are until the routed round,
-which may size the cells of a path that still fails.
+cells, but leaves the existing cells as they are until the routed round.
+
+Each repair round lists, before it starts, the existing cells that it may
+change (``reports/eco/round_NAME_open.txt`` in the layout folder). The
+rounds on the placement and on the global routes list none. The routed
+round lists the existing cells on timing paths through the new cells: the
+combinational fan-in of every new cell's inputs and the fan-out of its
+outputs, each up to the next register, macro or port, where a new
+register counts its data input and output alone. Every other existing
+cell is marked dont-touch and locked, repair makes no cell moves of its
+own, and only legalization moves a cell that repair sized. After each
+round the stage compares every existing cell with its state before the
+round and fails on any cell outside the list that was resized, moved or
+removed.
 
 ECO 1's clamp follows the existing select between the sum and the held word
 in front of each partial-sum register. The select passes the held word when

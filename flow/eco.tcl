@@ -780,6 +780,110 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $listing
 
 # ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Each repair round names the existing cells that it may change. Every other
+# existing cell is held, and a round that changes one fails the stage.
+
+proc existing {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::status $name] && [lindex [dict get $::status $name] 3] == [$inst getId]}]
+}
+
+proc write_cells {path} {
+  set out [open $path w]
+  foreach inst [$::block getInsts] {
+    if {![existing $inst]} continue
+    lassign [$inst getLocation] x y
+    puts $out "[plain [$inst getName]] [master_of $inst] $x $y [$inst getOrient]"
+  }
+  close $out
+}
+
+proc open_round {round cells} {
+  set out [open $::reports/round_${round}_open.txt w]
+  puts $out "# Existing cells that the $round repair round may change, written by flow/eco.tcl"
+  foreach name [lsort [dict keys $cells]] {
+    puts $out [plain $name]
+  }
+  close $out
+  write_cells $::reports/round_${round}_before.txt
+  puts "eco: $round round may change [dict size $cells] existing cells"
+}
+
+proc close_round {round} {
+  set files {}
+  foreach part {open before after} {
+    lappend files $::reports/round_${round}_$part.txt
+  }
+  lassign $files open before after
+  write_cells $after
+  set failed [catch {exec python3 scripts/eco_rounds.py --round $round --open $open --before $before \
+    --after $after 2>@1} output]
+  puts $output
+  if {$failed} {
+    error "eco: the $round round changed existing cells that it had to leave"
+  }
+  file delete $before $after
+}
+
+# Pins that a timing path passes: data pins of registers, every signal pin
+# of other cells
+proc path_pins {inst} {
+  set pins {}
+  set register [is_sequential $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {$register && [[$iterm getMTerm] getName] ni {D DE Q Q_N}} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc stops_paths {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [is_sequential $inst]}]
+}
+
+# Existing cells on timing paths through the new cells: the combinational
+# fan-in of every new cell's inputs and the fan-out of its outputs, each up
+# to the next register, macro or port. New cells start walks of their own.
+proc path_cells {} {
+  set work {}
+  foreach inst [$::block getInsts] {
+    if {![existing $inst]} {
+      lappend work [list $inst 0] [list $inst 1]
+    }
+  }
+  set cells [dict create]
+  set seen  [dict create]
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    lassign [lindex $work $index] inst forward
+    foreach iterm [path_pins $inst] {
+      if {[$iterm isOutputSignal] != $forward} continue
+      set net [$iterm getNet]
+      if {$forward} {
+        set others [loads_of $net]
+      } else {
+        set others [driver_of $net]
+      }
+      foreach other $others {
+        set cell [$other getInst]
+        if {![existing $cell] || [stops_paths $cell]} continue
+        set key "[$cell getName] $forward"
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        dict set cells [$cell getName] 1
+        lappend work [list $cell $forward]
+      }
+    }
+  }
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
 # Timing of the new logic
 # ----------------------------------------------------------------------------
 
@@ -900,6 +1004,7 @@ set setup_moves {}
 if {$::env(ECO_REBUILD) eq "off"} {
   set setup_moves {-skip_pin_swap -skip_gate_cloning}
 }
+open_round placement [dict create]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -setup_margin 0.3 {*}$setup_moves
 repair_timing -hold -hold_margin 0.05
@@ -930,6 +1035,7 @@ foreach name $locked {
   }
 }
 check_placement
+close_round placement
 report_slack repaired
 
 # ----------------------------------------------------------------------------
@@ -1026,6 +1132,7 @@ foreach name $locked {
     $inst setPlacementStatus LOCKED
   }
 }
+open_round global [dict create]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -setup_margin 0.3 {*}$setup_moves
 repair_timing -hold -hold_margin 0.05
@@ -1043,6 +1150,7 @@ foreach name $locked {
   }
 }
 check_placement
+close_round global
 
 # Nets of cells that this round added, changed or took out lose their wires.
 set rewire [dict create]
@@ -1111,8 +1219,12 @@ puts "eco: routed wires give $slew_misses slew misses"
 
 # The stage's own extraction read up to 50 ps better than the routed timing
 # after fill, so repair aims 0.15 ns inside the period. Cells held for the
-# earlier rounds stay held for the slew repair.
+# earlier rounds stay held for the slew repair. Setup repair may then size
+# the existing cells on paths through the new ones, and every other existing
+# cell stays held and locked.
 if {$routed_setup < 0.15 || $slew_misses > 0} {
+  set open [path_cells]
+  open_round routed $open
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [master_of $inst] [$inst getLocation]]
@@ -1123,11 +1235,22 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
   }
   repair_design -slew_margin 10 -cap_margin 10
   foreach inst $held {
+    if {[dict exists $open [$inst getName]]} {
+      $inst setDoNotTouch 0
+    } elseif {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  # Repair's own cell moves stay off: only legalization may move a sized
+  # cell, which keeps it within the reach that the frozen table allows.
+  if {$routed_setup < 0.15} {
+    repair_timing -setup -setup_margin 0.15 -few_cells -skip_cell_moves
+  }
+  foreach inst $held {
     $inst setDoNotTouch 0
   }
-  if {$routed_setup < 0.15} {
-    repair_timing -setup -setup_margin 0.15 -few_cells
-  }
+
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -1159,10 +1282,12 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
+  close_round routed
   puts "eco: routed setup [format %.3f $routed_setup] ns, [llength $touched] cells sized or added on failing paths"
 }
 
 # Rerouted long nets can break antenna rules again.
+open_round antenna [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/antenna_$round.rpt]
   puts "eco: antenna round $round, $violations violations"
@@ -1170,6 +1295,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
 }
+close_round antenna
 
 # ----------------------------------------------------------------------------
 # Change record
