@@ -1022,8 +1022,11 @@ records of ECO 1 and ECO 2, and cells made by ECO 1 are not start cells. The
 generator compares the records with the routed DEFs of the start and of the
 revision. It fails where a start cell changed without a line in the records,
 where a listed cell did not change, and where a moved cell ends farther than
-D from every cell that its change added or resized. The count of eco2 is held to the
-limit of 300 against eco1 and is also reported against the base.
+D from every cell that its change added or resized. A resized cell that
+legalization moved is measured the same way, from the other new and resized
+cells and from its own place before the resize, at its new size. The count
+of eco2 is held to the limit of 300 against eco1 and is also reported
+against the base.
 
 Legalization of a change puts the new cells at their spots while every
 existing cell is locked, and detailed placement runs with the existing cells

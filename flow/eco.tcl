@@ -1315,12 +1315,13 @@ foreach inst [$block getInsts] {
   dict set present $name [$inst getId]
   if {[dict exists $status $name] && [lindex [dict get $status $name] 3] == [$inst getId]} {
     lassign [dict get $status $name] master location orient
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set places "[microns $x] [microns $y] [microns $new_x] [microns $new_y]"
     if {$master ne [master_of $inst]} {
-      puts $record "resized [plain $name] $master [master_of $inst]"
+      puts $record "resized [plain $name] $master [master_of $inst] $places"
     } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lassign $location x y
-      lassign [$inst getLocation] new_x new_y
-      puts $record "moved [plain $name] $master [microns $x] [microns $y] [microns $new_x] [microns $new_y]"
+      puts $record "moved [plain $name] $master $places"
     }
     continue
   }

@@ -12,7 +12,7 @@ import check_floorplan  # noqa: E402
 import eco_changes  # noqa: E402
 
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-FIELDS = {"added": 4, "flop": 5, "removed": 4, "resized": 3, "moved": 6}
+FIELDS = {"added": 4, "flop": 5, "removed": 4, "resized": 7, "moved": 6}
 SHOWN = 40
 
 
@@ -65,11 +65,11 @@ def read_record(path):
                 if fields[3] not in ("patch", "repair"):
                     raise Failure(f"{path}:{number}: removed by {fields[3]}, neither patch nor repair")
                 entry.update(master=fields[2], by=fields[3], what=fields[4])
-            elif kind == "resized":
-                entry.update(master=fields[2], new=fields[3])
             else:
-                entry.update(master=fields[2], old=(dbu(fields[3], path, number), dbu(fields[4], path, number)),
-                             new=(dbu(fields[5], path, number), dbu(fields[6], path, number)))
+                places = [dbu(value, path, number) for value in fields[-4:]]
+                entry.update(master=fields[2], old=tuple(places[:2]), new=tuple(places[2:]))
+                if kind == "resized":
+                    entry["size"] = fields[3]
             entries.append(entry)
     if not entries:
         raise Failure(f"{path}: no cells in the change record")
@@ -144,22 +144,22 @@ def replay(start, records):
                 if name in start:
                     gone.add(name)
                     listed[name] = ("removed", removal_reason(revision, entry))
-            elif kind == "resized":
-                cell["master"] = entry["new"]
-                cell["where"] = None
-                cell["center"] = None
-                resized[revision].append(name)
-                if name in start:
-                    listed[name] = ("resized", f"resized from {short(entry['master'])} to {short(entry['new'])} "
-                                               f"by the {revision} repair")
             else:
                 if cell["where"] is not None and cell["where"] != entry["old"]:
                     problems.append(f"{where}: {name} stands at {cell['where'][0] / 1000:.3f} "
                                     f"{cell['where'][1] / 1000:.3f} before {revision}, not at the recorded place")
                 cell["where"] = entry["new"]
                 cell["center"] = None
-                moves.append((revision, name, entry["master"], entry["old"], entry["new"]))
-                if name in start and listed.get(name, ("moved",))[0] == "moved":
+                master = entry.get("size", entry["master"])
+                if kind == "moved" or entry["new"] != entry["old"]:
+                    moves.append((revision, name, master, entry["old"], entry["new"]))
+                if kind == "resized":
+                    cell["master"] = master
+                    resized[revision].append((name, entry["old"]))
+                    if name in start:
+                        listed[name] = ("resized", f"resized from {short(entry['master'])} to {short(master)} "
+                                                   f"by the {revision} repair")
+                elif name in start and listed.get(name, ("moved",))[0] == "moved":
                     listed[name] = ("moved", None)
     return state, listed, flops, moves, new_cells, resized, gone, problems
 
@@ -170,21 +170,26 @@ def center(sizes, master, where):
 
 
 def judge_moves(moves, new_cells, resized, final, sizes, reach):
-    """Distance of each recorded move from the nearest cell that the same
-    change added or resized, center to center, |dx| + |dy| in um. A resized
-    cell stands where the final layout has it."""
+    """Distance of each recorded move, resized cells' too, from the nearest
+    cell that the same change added or resized, center to center, |dx| + |dy|
+    in um. A resized cell stands where the final layout has it, and one that
+    moved itself is also measured from where it stood, at its new size."""
     reasons = {}
     problems = []
     grown = {}
-    for revision, names in resized.items():
-        grown[revision] = [(f"resized cell {name}", center(sizes, final[name][0], final[name][1][:2]))
-                           for name in names if name in final and final[name][0] in sizes and final[name][1]]
+    for revision, cells in resized.items():
+        grown[revision] = {name: (f"resized cell {name}", center(sizes, final[name][0], final[name][1][:2]))
+                           for name, _ in cells if name in final and final[name][0] in sizes and final[name][1]}
+    own = {(revision, name): old for revision, cells in resized.items() for name, old in cells}
     for revision, name, master, old, new in moves:
         if master not in sizes:
             problems.append(f"{name}: no size for {master} in the cell LEF")
             continue
         x, y = center(sizes, master, new)
-        candidates = [(f"new cell {other}", where) for other, where in new_cells[revision]] + grown.get(revision, [])
+        candidates = [(f"new cell {other}", where) for other, where in new_cells[revision]]
+        candidates += [candidate for other, candidate in grown.get(revision, {}).items() if other != name]
+        if (revision, name) in own:
+            candidates.append(("its own place before the resize", center(sizes, master, own[(revision, name)])))
         if not candidates:
             problems.append(f"{name} is moved by {revision}, which adds or resizes no cell")
             continue
@@ -193,7 +198,8 @@ def judge_moves(moves, new_cells, resized, final, sizes, reach):
         shift = (abs(new[0] - old[0]) + abs(new[1] - old[1])) / 1000
         if distance > reach:
             problems.append(f"{name} is moved {shift:.2f} um by {revision} and ends {distance:.2f} um from "
-                            f"the nearest {nearest}, farther than {reach:g} um")
+                            f"{nearest if nearest.startswith('its') else 'the nearest ' + nearest}, "
+                            f"farther than {reach:g} um")
         reasons[name] = (f"moved {shift:.2f} um by the {revision} legalization, {distance:.2f} um "
                          f"from {nearest}")
     return reasons, problems
@@ -262,7 +268,7 @@ def excepted(start, final, records, sizes, reach):
         if kind == "resized" and name in final and final[name][1] == start[name][1]:
             kinds["in_place"].append(name)
         elif kind == "resized":
-            reasons[name] += ", and moved by legalization"
+            reasons[name] += ", and " + move_reasons.get(name, "moved by legalization")
     cells = sorted(name for name in reasons if name not in kinds["in_place"])
     kinds["in_place"].sort()
     reasons.update(flops)

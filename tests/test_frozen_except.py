@@ -19,7 +19,7 @@ LEF = CASES / "cells.lef"
 SECOND_RECORD = """\
 added    u_reg_port.eco2_c3 sky130_fd_sc_hd__o21ai_1 41.320 9.520
 moved    u_reg_port._0420_ sky130_fd_sc_hd__nand2_1 40.020 8.160 39.560 8.160
-resized  u_capture.eco1_c17 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__buf_2
+resized  u_capture.eco1_c17 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__buf_2 12.000 2.720 12.000 2.720
 """
 SECOND_LAYOUT = [
     ("u_reg_port._0420_ sky130_fd_sc_hd__nand2_1 + PLACED ( 40020 8160 ) N ;\n",
@@ -114,6 +114,26 @@ class FrozenExcept(unittest.TestCase):
         self.assert_fail(self.frozen(final=final, record=record),
                          "FAIL u_capture._0413_ is moved 16.62 um by eco1 and ends 17.73 um from the nearest "
                          "resized cell rebuffer7, farther than 15.6 um")
+
+    def test_resized_cell_moved_within_reach(self):
+        final = self.edited(FINAL, "final.def", ("PLACED ( 14300 5440 )", "PLACED ( 14760 5440 )"))
+        record = self.edited(RECORD, "changes.txt", ("14.300 5.440\n", "14.760 5.440\n"))
+        self.assert_pass(self.frozen(final=final, record=record), "1 removed, 1 resized, 1 moved")
+        reasons = exceptions(self.table.read_text())
+        self.assertEqual(reasons["rebuffer7"], "resized from buf_2 to buf_4 by the eco1 repair, and moved 0.46 um "
+                                               "by the eco1 legalization, 0.46 um from its own place before the resize")
+
+    def test_resized_cell_moved_beyond_reach(self):
+        final = self.edited(FINAL, "final.def", ("PLACED ( 14300 5440 )", "PLACED ( 40000 5440 )"))
+        record = self.edited(RECORD, "changes.txt", ("14.300 5.440\n", "40.000 5.440\n"))
+        self.assert_fail(self.frozen(final=final, record=record),
+                         "FAIL rebuffer7 is moved 25.70 um by eco1 and ends 25.70 um from its own place before "
+                         "the resize, farther than 15.6 um")
+
+    def test_resized_cell_elsewhere_than_recorded(self):
+        final = self.edited(FINAL, "final.def", ("PLACED ( 14300 5440 )", "PLACED ( 14760 5440 )"))
+        self.assert_fail(self.frozen(final=final), "FAIL rebuffer7 stands elsewhere in the final layout than the "
+                                                   "records place it")
 
     def test_listed_cell_unchanged(self):
         final = self.edited(FINAL, "final.def", ("rebuffer7 sky130_fd_sc_hd__buf_4", "rebuffer7 sky130_fd_sc_hd__buf_2"))
