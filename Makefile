@@ -717,6 +717,31 @@ test-eco-changes:
 test-eco-patch:
 	python3 -m unittest discover -s tests -p 'test_eco_patch.py'
 
+# Worst setup paths into one endpoint of two routed layouts, stage by stage,
+# the start before the revision's. Each layout is timed in a session of its
+# own with the flow's extraction.
+PATH_END    ?= u_reg_port.read_hold[9]$$_DFFE_PP_/D
+PATH_CORNER ?= ss_100C_1v60
+PATH_START  ?= $(BUILD)/$(DESIGN_TOP)/layout
+PATH_LAYOUT ?= $(BUILD)/$(REV)/$(DESIGN_TOP)/layout
+PATH_DIR    ?= $(BUILD)/$(REV)/paths
+PATH_NAMES  ?= base $(REV)
+
+.PHONY: path-stages test-path-stages
+
+path-stages:
+	@mkdir -p $(PATH_DIR)
+	PATH_END='$(PATH_END)' PATH_CORNER=$(PATH_CORNER) PATH_REPORT=$(PATH_DIR)/start.rpt LAYOUT_DIR=$(PATH_START) \
+	  $(LAYOUT_RUN) -log $(PATH_DIR)/start.log flow/path_stages.tcl
+	PATH_END='$(PATH_END)' PATH_CORNER=$(PATH_CORNER) PATH_REPORT=$(PATH_DIR)/layout.rpt LAYOUT_DIR=$(PATH_LAYOUT) \
+	  $(LAYOUT_RUN) -log $(PATH_DIR)/layout.log flow/path_stages.tcl
+	python3 scripts/path_stages.py --start $(PATH_DIR)/start.rpt --layout $(PATH_DIR)/layout.rpt \
+	  --names $(PATH_NAMES) > $(PATH_DIR)/stages.txt
+	@cat $(PATH_DIR)/stages.txt
+
+test-path-stages:
+	python3 -m unittest discover -s tests -p 'test_path_stages.py'
+
 # The frozen table that each revision's sign-off configuration includes is
 # generated from the change records that the layout stage writes, and holds
 # the start cells that the changes remove, resize or move and the new flops.

@@ -37,6 +37,7 @@ step eco-changes-test make -s test-eco-changes
 step eco-patch-test make -s test-eco-patch
 step frozen-except-test make -s test-frozen-except
 step eco-rounds-test make -s test-eco-rounds
+step path-stages-test make -s test-path-stages
 step xcheck make -s xcheck
 
 # Partial-sum pipeline unit bench, in both simulators, and its bypass mutants
