@@ -326,10 +326,6 @@ ECO_SYMPTOM_eco1 := ^BENCH FAIL .*first at: channel [0-9]+ record [0-9]+: got
 ECO_RUN_eco2     := +test=holdoff +seed=10
 ECO_SYMPTOM_eco2 := ^BENCH FAIL .*first at: CONTROL before block [0-9]+: register 0001 read
 
-# The ECO site (flow/setup.tcl) whose room takes a revision's new registers
-ECO_SITE_eco1    :=
-ECO_SITE_eco2    := capture
-
 # Whether repair may rebuild the cones of a revision's added logic. ECO 1's
 # clamp is 128 like gates beside the partial-sum registers, and rebuilding
 # turned 91 of them into 214 for 0.3 ns that the loop does not need. ECO 2's
@@ -688,10 +684,9 @@ eco-stages: synth
 	@$(STAMP) $(B)/stamps/eco.stamp \
 	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl scripts/eco_rounds.py \
 	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) \
-	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_SITE=$(ECO_SITE_$(REV)) \
-	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
 	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
-	       ECO_SITE=$(ECO_SITE_$(REV)) ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 	@$(STAMP) $(B)/stamps/finish.stamp \
 	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \

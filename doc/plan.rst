@@ -945,9 +945,12 @@ eco-density`` measures both.
 
 Each change is a script on the routed database that moves or resizes at most
 300 existing cells. Macros, clock tree, pins and all other placement are
-frozen. New flops are placed in the room kept for their change (ECO 2's by
-the capture unit's blanking logic), join existing clock leaves there and are
-stitched into the nearest scan chain. Each change is proved equivalent to the changed RTL and
+frozen. A new flop is placed where its paths are shortest, at the median in
+x and in y of the existing cells that its data input and output reach
+through the change's own gates, joins an existing clock leaf there and is
+stitched into the nearest scan chain. ECO 2's counter thus lands in the room
+kept by the capture unit's blanking logic, and its field and status bit
+beside the register port. Each change is proved equivalent to the changed RTL and
 signed off again with the same limits. Table 15 lists the sign-off variants.
 
 A change adds only its new function, so that every existing cell whose

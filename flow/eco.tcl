@@ -337,28 +337,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The room kept for this revision's change: new registers go to the middle
-# of that ECO site as the routed database before the change has it, so that
-# they take clock leaves and free sites there.
-set site_spot ""
-if {[info exists ::env(ECO_SITE)] && $::env(ECO_SITE) ne ""} {
-  set site_cells [eco_site_cells]
-  if {![dict exists $site_cells $::env(ECO_SITE)]} {
-    error "eco: no ECO site $::env(ECO_SITE)"
-  }
-  set xs 0
-  set ys 0
-  set site_insts [dict get $site_cells $::env(ECO_SITE)]
-  foreach inst $site_insts {
-    lassign [center $inst] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  set site_spot [list [expr {$xs / [llength $site_insts]}] [expr {$ys / [llength $site_insts]}]]
-  puts [format "eco: new registers go to ECO site %s, %d cells around (%.1f, %.1f) um" $::env(ECO_SITE) \
-    [llength $site_insts] [expr {[lindex $site_spot 0] / double($dbu)}] [expr {[lindex $site_spot 1] / double($dbu)}]]
-}
-
 source $::env(ECO_PATCH)
 puts "eco: patch made [llength $eco_new] cells, [llength $eco_registers] of them registers"
 
@@ -452,45 +430,85 @@ foreach name $eco_new {
   }
 }
 
-# A revision with an ECO site puts its new registers there (above). Without
-# one, a new register of an existing bus (sticky[6] beside sticky[0] to
-# sticky[5]) goes where its siblings are, since the layout already found
-# their place between the ends of their paths.
-proc stem {name} {
-  return [regsub {\\\[[0-9]+\\\].*$} $name ""]
+# A new register goes where its paths are shortest: to the median, in x and
+# in y, of the existing cells and ports that its data input and output reach
+# through the change's own gates. Other new registers end a walk.
+proc reached_cells {inst} {
+  set work {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    switch [[$iterm getMTerm] getName] {
+      D - DE {
+        lappend work [list $net 0]
+      }
+      Q - Q_N {
+        lappend work [list $net 1]
+      }
+    }
+  }
+  set found [dict create]
+  set seen  [dict create]
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    lassign [lindex $work $index] net forward
+    set key "[$net getName] $forward"
+    if {[dict exists $seen $key]} continue
+    dict set seen $key 1
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set found port:[$bterm getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$forward} {
+      set others [loads_of $net]
+    } else {
+      set others [driver_of $net]
+    }
+    foreach other $others {
+      set cell [$other getInst]
+      if {[dict exists $::status [$cell getName]]} {
+        dict set found [$cell getName] [center $cell]
+        continue
+      }
+      if {[is_sequential $cell]} continue
+      foreach iterm [$cell getITerms] {
+        set next [$iterm getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && [$iterm isOutputSignal] == $forward} {
+          lappend work [list $next $forward]
+        }
+      }
+    }
+  }
+  return $found
 }
 
-set siblings [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]] && [is_flop $inst]} {
-    dict lappend siblings [stem [$inst getName]] [center $inst]
-  }
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 set spot   [dict create]
 set anchor [dict create]
 foreach inst $new_insts {
-  set key [stem [$inst getName]]
-  if {[is_sequential $inst] && $site_spot ne ""} {
-    dict set spot [$inst getName] $site_spot
-    dict set anchor [$inst getName] 1
-  } elseif {[is_sequential $inst] && $key ne [$inst getName] && [dict exists $siblings $key]} {
-    set xs 0
-    set ys 0
-    set places [dict get $siblings $key]
-    foreach place $places {
-      set xs [expr {$xs + [lindex $place 0]}]
-      set ys [expr {$ys + [lindex $place 1]}]
-    }
-    dict set spot [$inst getName] [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
-    dict set anchor [$inst getName] 1
+  if {![is_sequential $inst]} continue
+  set reached [reached_cells $inst]
+  if {[dict size $reached] == 0} continue
+  set xs {}
+  set ys {}
+  dict for {name place} $reached {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
   }
+  set place [list [median $xs] [median $ys]]
+  dict set spot [$inst getName] $place
+  dict set anchor [$inst getName] 1
+  puts [format "eco: %s goes to (%.1f, %.1f) um, the median of %d existing cells and ports on its paths" \
+    [plain [$inst getName]] [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
+    [dict size $reached]]
 }
 
 # A new cell that drives existing pins stands among them, so that the path
-# that the change lengthens gains a gate and no wire. The registers of ECO 2
-# sit over 2 mm from the register port, whose read select would otherwise
-# follow them halfway.
+# that the change lengthens gains a gate and no wire.
 foreach inst $new_insts {
   if {[dict exists $anchor [$inst getName]]} continue
   set loads {}
@@ -665,9 +683,9 @@ foreach entry $eco_roles {
       set far [expr {[distance [center $inst] [center [[driver_of $net] getInst]]] / double($dbu)}]
       set line [format "%s %s %d sinks before, driver %.1f um away" [plain $name] [plain [$net getName]] \
         [sink_count $net] $far]
-      if {$site_spot ne ""} {
-        append line [format ", %.1f um from the middle of ECO site %s" \
-          [expr {[distance [center $inst] $site_spot] / double($dbu)}] $::env(ECO_SITE)]
+      if {[dict exists $spot $name]} {
+        append line [format ", register %.1f um from its spot" \
+          [expr {[distance [center $inst] [dict get $spot $name]] / double($dbu)}]]
       }
       puts $leaves $line
     }
