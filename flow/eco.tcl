@@ -654,6 +654,25 @@ proc choose_leaf {root inst} {
   error "eco: no leaf of [$root getName] has room for [$inst getName]"
 }
 
+# Highest net of the buffered tree above a net that has its polarity,
+# through buffers and inverter pairs
+proc tree_top {net} {
+  set top $net
+  set parity 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+    set inst [$driver getInst]
+    set parity [expr {$parity ^ [is_inverter $inst]}]
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    if {$parity == 0} {
+      set top $net
+    }
+  }
+  return $top
+}
+
 # The nearest net of a buffered tree
 proc nearest_branch {root inst} {
   set here [center $inst]
@@ -690,7 +709,10 @@ foreach entry $eco_roles {
       puts $leaves $line
     }
     reset {
-      set net [nearest_branch $root $inst]
+      # The patch names the reset net of one register of the change. A new
+      # register far from it takes the nearest branch of the whole tree, as
+      # a long wire from that net missed recovery at the register port.
+      set net [nearest_branch [tree_top $root] $inst]
     }
     default {
       continue
@@ -1251,12 +1273,21 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
   foreach inst $held {
     $inst setDoNotTouch 1
   }
+
+  # Existing cells stay locked too, since repair legalizes its buffers as it
+  # goes and pushed a held neighbour aside by one site.
+  foreach inst [$block getInsts] {
+    if {[existing $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   repair_design -slew_margin 10 -cap_margin 10
   foreach inst $held {
     if {[dict exists $open [$inst getName]]} {
       $inst setDoNotTouch 0
-    } elseif {![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
     }
   }
 
