@@ -685,8 +685,9 @@ eco-stages: synth
 	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl scripts/eco_rounds.py \
 	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) \
 	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	       ECO_REACH=$(FROZEN_REACH) \
 	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
-	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) ECO_REACH=$(FROZEN_REACH) \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 	@$(STAMP) $(B)/stamps/finish.stamp \
 	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
@@ -753,8 +754,9 @@ FROZEN_CHANGES     = $(if $(filter eco2,$(REV)),eco1 eco2,$(REV))
 FROZEN_LEFS        = $(CELL_LEF)
 
 # Farthest that legalization may leave a moved cell from a new cell of its
-# change, in um, as |dx| + |dy| between centers. The Ilminster-CORR
-# specification, section 10, derives it.
+# change, or a resized cell from its own place, in um, as |dx| + |dy| between
+# centers. The Ilminster-CORR specification, section 10, derives it, and the
+# ECO stage takes back a resize that legalization moves farther.
 FROZEN_REACH       = 15.6
 
 FROZEN_ARGS = --start $(FROZEN_START) --final $(FROZEN_FINAL) \

@@ -971,8 +971,8 @@ round lists the existing cells on timing paths through the new cells: the
 combinational fan-in of every new cell's inputs and the fan-out of its
 outputs, each up to the next register, macro or port, where a new
 register counts its data input and output alone. Every other existing
-cell is marked dont-touch and locked, repair makes no cell moves of its
-own, and only legalization moves a cell that repair sized. After each
+cell is marked dont-touch and locked, and repair makes no cell moves of
+its own, though it legalizes the cells that it sizes. After each
 round the stage compares every existing cell with its state before the
 round and fails on any cell outside the list that was resized, moved or
 removed.
@@ -1026,10 +1026,11 @@ generator compares the records with the routed DEFs of the start and of the
 revision. It fails where a start cell changed without a line in the records,
 where a listed cell did not change, and where a moved cell ends farther than
 D from every cell that its change added or resized. A resized cell that
-legalization moved is measured the same way, from the other new and resized
-cells and from its own place before the resize, at its new size. The count
-of eco2 is held to the limit of 300 against eco1 and is also reported
-against the base.
+legalization moved took its own sites, so it is measured from its own place
+before the resize, at its new size. The layout stage gives a cell its old
+size and place back where legalization would take it farther than D, holds
+it and lets repair take another pass. The count of eco2 is held to the
+limit of 300 against eco1 and is also reported against the base.
 
 Legalization of a change puts the new cells at their spots while every
 existing cell is locked, and detailed placement runs with the existing cells

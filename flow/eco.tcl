@@ -868,6 +868,23 @@ proc close_round {round} {
   file delete $before $after
 }
 
+# Legalizes the cells that a round added or sized, with every other cell
+# locked where it stands
+proc legalize_sized {before} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [master_of $inst]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement
+}
+
 # Pins that a timing path passes: data pins of registers, every signal pin
 # of other cells
 proc path_pins {inst} {
@@ -1267,7 +1284,7 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
   open_round routed $open
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [master_of $inst] [$inst getLocation]]
+    dict set before [$inst getName] [list [master_of $inst] [$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
   foreach inst $held {
@@ -1291,28 +1308,64 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
     }
   }
 
-  # Repair's own cell moves stay off: only legalization may move a sized
-  # cell, which keeps it within the reach that the frozen table allows.
-  if {$routed_setup < 0.15} {
-    repair_timing -setup -setup_margin 0.15 -few_cells -skip_cell_moves
+  # Repair makes no cell moves of its own, but it legalizes a cell that it
+  # sized and took one 33 um where the room beside it ran out. A sized cell
+  # that ends farther than the frozen table's reach from its place gets its
+  # size and place back and is held from then on, and repair takes another
+  # pass.
+  set reach [expr {round($::env(ECO_REACH) * $dbu)}]
+  set kept {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {![existing $inst] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+      if {[dict exists $open [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setPlacementStatus PLACED
+      } else {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    if {$routed_setup < 0.15} {
+      repair_timing -setup -setup_margin 0.15 -few_cells -skip_cell_moves
+    }
+    legalize_sized $before
+    set far {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      lassign [dict get $before $name] master location
+      if {$master eq [master_of $inst]} continue
+      lassign $location x y
+      lassign [$inst getLocation] new_x new_y
+      if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+        lappend far $inst
+      }
+    }
+    if {[llength $far] == 0} break
+    foreach inst $far {
+      lassign [dict get $before [$inst getName]] master location orient
+      $inst swapMaster [$db findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+    legalize_sized $before
+    puts "eco: routed pass $pass gave [llength $far] sized cells their size and place back"
   }
-  foreach inst $held {
+  foreach inst [concat $held $kept] {
     $inst setDoNotTouch 0
   }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 
-  set touched {}
+  set touched $kept
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [master_of $inst]} {
       lappend touched $inst
-    } elseif {![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
     }
   }
   set rewire [dict create]

@@ -170,10 +170,11 @@ def center(sizes, master, where):
 
 
 def judge_moves(moves, new_cells, resized, final, sizes, reach):
-    """Distance of each recorded move, resized cells' too, from the nearest
-    cell that the same change added or resized, center to center, |dx| + |dy|
-    in um. A resized cell stands where the final layout has it, and one that
-    moved itself is also measured from where it stood, at its new size."""
+    """Distance of each recorded move from the nearest cell that the same
+    change added or resized, center to center, |dx| + |dy| in um. A resized
+    cell stands where the final layout has it. One that the change resized
+    and moved took its own sites, so it is measured from where it stood, at
+    its new size, alone."""
     reasons = {}
     problems = []
     grown = {}
@@ -186,10 +187,11 @@ def judge_moves(moves, new_cells, resized, final, sizes, reach):
             problems.append(f"{name}: no size for {master} in the cell LEF")
             continue
         x, y = center(sizes, master, new)
-        candidates = [(f"new cell {other}", where) for other, where in new_cells[revision]]
-        candidates += [candidate for other, candidate in grown.get(revision, {}).items() if other != name]
         if (revision, name) in own:
-            candidates.append(("its own place before the resize", center(sizes, master, own[(revision, name)])))
+            candidates = [("its own place before the resize", center(sizes, master, own[(revision, name)]))]
+        else:
+            candidates = [(f"new cell {other}", where) for other, where in new_cells[revision]]
+            candidates += list(grown.get(revision, {}).values())
         if not candidates:
             problems.append(f"{name} is moved by {revision}, which adds or resizes no cell")
             continue

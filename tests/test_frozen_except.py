@@ -130,6 +130,17 @@ class FrozenExcept(unittest.TestCase):
                          "FAIL rebuffer7 is moved 25.70 um by eco1 and ends 25.70 um from its own place before "
                          "the resize, farther than 15.6 um")
 
+    def test_resized_cell_moved_beside_a_new_cell(self):
+        final = self.edited(FINAL, "final.def", ("PLACED ( 14300 5440 )", "PLACED ( 40000 5440 )"),
+                            ("    - FILLER_0_4", "    - u_capture.eco1_c18 sky130_fd_sc_hd__inv_1 + PLACED ( 43000 5440 ) N ;\n"
+                                               "    - FILLER_0_4"),
+                            ("COMPONENTS 9 ;", "COMPONENTS 10 ;"))
+        record = self.edited(RECORD, "changes.txt", ("14.300 5.440\n", "40.000 5.440\n"))
+        record.write_text(record.read_text() + "added    u_capture.eco1_c18 sky130_fd_sc_hd__inv_1 43.230 6.800\n")
+        self.assert_fail(self.frozen(final=final, record=record),
+                         "FAIL rebuffer7 is moved 25.70 um by eco1 and ends 25.70 um from its own place before "
+                         "the resize, farther than 15.6 um")
+
     def test_resized_cell_elsewhere_than_recorded(self):
         final = self.edited(FINAL, "final.def", ("PLACED ( 14300 5440 )", "PLACED ( 14760 5440 )"))
         self.assert_fail(self.frozen(final=final), "FAIL rebuffer7 stands elsewhere in the final layout than the "
