@@ -44,4 +44,6 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 015   058e7a1   14       sign-off       0         0         +0.096      0         0      1,166,873    SO17, eco1: release run, SIGNOFF PASS
 015   058e7a1   14       sign-off       0         0         +0.095      0         0      1,168,884    SO18, eco2: release run, SIGNOFF PASS
 015   058e7a1   14       hand-off       n/a       n/a       +0.014 ff   n/a       n/a    n/a          base and eco2 views, hold from reg_addr[4]
+016   929bf8f   14       ECO layouts    0         0         +0.098 ff   0         0      n/a          eco1 unchanged; eco2 190 cells, 4 resized
+016   e31b0e9   14       sign-off       0         0         +0.095      n/a       n/a    n/a          eco2 partial: 3 groups pass, setup +0.175
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
