@@ -350,10 +350,6 @@ ECO_SYMPTOM_eco1 := ^BENCH FAIL .*first at: channel [0-9]+ record [0-9]+: got
 ECO_RUN_eco2     := +test=holdoff +seed=10
 ECO_SYMPTOM_eco2 := ^BENCH FAIL .*first at: CONTROL before block [0-9]+: register 0001 read
 
-# The ECO site (flow/setup.tcl) whose room takes a revision's new registers
-ECO_SITE_eco1    :=
-ECO_SITE_eco2    := capture
-
 # Whether repair may rebuild the cones of a revision's added logic. ECO 1's
 # clamp is 128 like gates beside the partial-sum registers, and rebuilding
 # turned 91 of them into 214 for 0.3 ns that the loop does not need. ECO 2's
@@ -746,12 +742,12 @@ eco-stages: synth
 	       --routed $(ECO_FROM_DIR)/layout/8_final.v --liberty $(SLOW_LIB) $(SRAM_LIBS) --revision $(REV) \
 	       --patch $(LAYOUT_DIR)/eco_patch.tcl --report $(LAYOUT_DIR)/eco_patch.rpt
 	@$(STAMP) $(B)/stamps/eco.stamp \
-	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl \
+	  --inputs $(B)/stamps/eco_patch.stamp $(LAYOUT_DIR)/eco_patch.tcl flow/setup.tcl flow/eco.tcl scripts/eco_rounds.py \
 	       $(ECO_FROM_DIR)/layout/8_final.odb $(ECO_FROM_DIR)/layout/scan_chains.txt $(SDC_FILES) \
-	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_SITE=$(ECO_SITE_$(REV)) \
-	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) REV=$(REV) ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	       ECO_REACH=$(FROZEN_REACH) \
 	  -- ECO_BASE_DIR=$(ECO_FROM_DIR)/layout ECO_PATCH=$(LAYOUT_DIR)/eco_patch.tcl ECO_REVISION=$(REV) \
-	       ECO_SITE=$(ECO_SITE_$(REV)) ECO_REBUILD=$(ECO_REBUILD_$(REV)) \
+	       ECO_REBUILD=$(ECO_REBUILD_$(REV)) ECO_REACH=$(FROZEN_REACH) \
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 	@$(STAMP) $(B)/stamps/finish.stamp \
 	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
@@ -777,6 +773,31 @@ test-eco-changes:
 test-eco-patch:
 	python3 -m unittest discover -s tests -p 'test_eco_patch.py'
 
+# Worst setup paths into one endpoint of two routed layouts, stage by stage,
+# the start before the revision's. Each layout is timed in a session of its
+# own with the flow's extraction.
+PATH_END    ?= u_reg_port.read_hold[9]$$_DFFE_PP_/D
+PATH_CORNER ?= ss_100C_1v60
+PATH_START  ?= $(BUILD)/$(DESIGN_TOP)/layout
+PATH_LAYOUT ?= $(BUILD)/$(REV)/$(DESIGN_TOP)/layout
+PATH_DIR    ?= $(BUILD)/$(REV)/paths
+PATH_NAMES  ?= base $(REV)
+
+.PHONY: path-stages test-path-stages
+
+path-stages:
+	@mkdir -p $(PATH_DIR)
+	PATH_END='$(PATH_END)' PATH_CORNER=$(PATH_CORNER) PATH_REPORT=$(PATH_DIR)/start.rpt LAYOUT_DIR=$(PATH_START) \
+	  $(LAYOUT_RUN) -log $(PATH_DIR)/start.log flow/path_stages.tcl
+	PATH_END='$(PATH_END)' PATH_CORNER=$(PATH_CORNER) PATH_REPORT=$(PATH_DIR)/layout.rpt LAYOUT_DIR=$(PATH_LAYOUT) \
+	  $(LAYOUT_RUN) -log $(PATH_DIR)/layout.log flow/path_stages.tcl
+	python3 scripts/path_stages.py --start $(PATH_DIR)/start.rpt --layout $(PATH_DIR)/layout.rpt \
+	  --names $(PATH_NAMES) > $(PATH_DIR)/stages.txt
+	@cat $(PATH_DIR)/stages.txt
+
+test-path-stages:
+	python3 -m unittest discover -s tests -p 'test_path_stages.py'
+
 # The frozen table that each revision's sign-off configuration includes is
 # generated from the change records that the layout stage writes, and holds
 # the start cells that the changes remove, resize or move and the new flops.
@@ -793,8 +814,9 @@ FROZEN_CHANGES     = $(if $(filter eco2,$(REV)),eco1 eco2,$(REV))
 FROZEN_LEFS        = $(CELL_LEF)
 
 # Farthest that legalization may leave a moved cell from a new cell of its
-# change, in um, as |dx| + |dy| between centers. The Ilminster-CORR
-# specification, section 10, derives it.
+# change, or a resized cell from its own place, in um, as |dx| + |dy| between
+# centers. The Ilminster-CORR specification, section 10, derives it, and the
+# ECO stage takes back a resize that legalization moves farther.
 FROZEN_REACH       = 15.6
 
 FROZEN_ARGS = --start $(FROZEN_START) --final $(FROZEN_FINAL) \
@@ -811,6 +833,12 @@ frozen-except-check:
 
 test-frozen-except:
 	python3 -m unittest discover -s tests -p 'test_frozen_except.py'
+
+# Existing cells that an ECO repair round changed outside its open set;
+# flow/eco.tcl runs the check after every round.
+.PHONY: test-eco-rounds
+test-eco-rounds:
+	python3 -m unittest discover -s tests -p 'test_eco_rounds.py'
 
 # Equivalence of a revision in two steps: its synthesis against its RTL, as
 # for the base, then the layout change against that synthesis. Run with BUILD

@@ -1400,9 +1400,12 @@ eco-density`` measures both.
 
 Each change is a script on the routed database that moves or resizes at most
 300 existing cells. Macros, clock tree, pins and all other placement are
-frozen. New flops are placed in the room kept for their change (ECO 2's by
-the capture unit's blanking logic), join existing clock leaves there and are
-stitched into the nearest scan chain. Each change is proved equivalent to the changed RTL and
+frozen. A new flop is placed where its paths are shortest, at the median in
+x and in y of the existing cells that its data input and output reach
+through the change's own gates, joins an existing clock leaf there and is
+stitched into the nearest scan chain. ECO 2's counter thus lands in the room
+kept by the capture unit's blanking logic, and its field and status bit
+beside the register port. Each change is proved equivalent to the changed RTL and
 signed off again with the same limits. Table 22 lists the sign-off variants.
 
 A change adds only its new function, so that every existing cell whose
@@ -1414,8 +1417,20 @@ The patch takes an existing net in place of a new gate wherever random
 patterns of two seeds agree and a solver proves the two equal, and places a
 new gate that drives an existing pin beside that pin. Repair sizes and
 buffers the new cells and buffers the nets that they share with existing
-cells, but leaves the existing cells as they are until the routed round,
-which may size the cells of a path that still fails.
+cells, but leaves the existing cells as they are until the routed round.
+
+Each repair round lists, before it starts, the existing cells that it may
+change (``reports/eco/round_NAME_open.txt`` in the layout folder). The
+rounds on the placement and on the global routes list none. The routed
+round lists the existing cells on timing paths through the new cells: the
+combinational fan-in of every new cell's inputs and the fan-out of its
+outputs, each up to the next register, macro or port, where a new
+register counts its data input and output alone. Every other existing
+cell is marked dont-touch and locked, and repair makes no cell moves of
+its own, though it legalizes the cells that it sizes. After each
+round the stage compares every existing cell with its state before the
+round and fails on any cell outside the list that was resized, moved or
+removed.
 
 ECO 1's clamp follows the existing select between the sum and the held word
 in front of each partial-sum register. The select passes the held word when
@@ -1465,7 +1480,11 @@ records of ECO 1 and ECO 2, and cells made by ECO 1 are not start cells. The
 generator compares the records with the routed DEFs of the start and of the
 revision. It fails where a start cell changed without a line in the records,
 where a listed cell did not change, and where a moved cell ends farther than
-D from every cell that its change added or resized. The count of eco2 is held to the
+D from every cell that its change added or resized. A resized cell that
+legalization moved took its own sites, so it is measured from its own place
+before the resize, at its new size. The layout stage gives a cell its old
+size and place back where legalization would take it farther than D, holds
+it and lets repair take another pass. The count of eco2 is held to the
 limit of 300 against eco1 and is also reported against the base.
 
 Legalization of a change puts the new cells at their spots while every

@@ -337,28 +337,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The room kept for this revision's change: new registers go to the middle
-# of that ECO site as the routed database before the change has it, so that
-# they take clock leaves and free sites there.
-set site_spot ""
-if {[info exists ::env(ECO_SITE)] && $::env(ECO_SITE) ne ""} {
-  set site_cells [eco_site_cells]
-  if {![dict exists $site_cells $::env(ECO_SITE)]} {
-    error "eco: no ECO site $::env(ECO_SITE)"
-  }
-  set xs 0
-  set ys 0
-  set site_insts [dict get $site_cells $::env(ECO_SITE)]
-  foreach inst $site_insts {
-    lassign [center $inst] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  set site_spot [list [expr {$xs / [llength $site_insts]}] [expr {$ys / [llength $site_insts]}]]
-  puts [format "eco: new registers go to ECO site %s, %d cells around (%.1f, %.1f) um" $::env(ECO_SITE) \
-    [llength $site_insts] [expr {[lindex $site_spot 0] / double($dbu)}] [expr {[lindex $site_spot 1] / double($dbu)}]]
-}
-
 source $::env(ECO_PATCH)
 puts "eco: patch made [llength $eco_new] cells, [llength $eco_registers] of them registers"
 
@@ -452,45 +430,85 @@ foreach name $eco_new {
   }
 }
 
-# A revision with an ECO site puts its new registers there (above). Without
-# one, a new register of an existing bus (sticky[6] beside sticky[0] to
-# sticky[5]) goes where its siblings are, since the layout already found
-# their place between the ends of their paths.
-proc stem {name} {
-  return [regsub {\\\[[0-9]+\\\].*$} $name ""]
+# A new register goes where its paths are shortest: to the median, in x and
+# in y, of the existing cells and ports that its data input and output reach
+# through the change's own gates. Other new registers end a walk.
+proc reached_cells {inst} {
+  set work {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    switch [[$iterm getMTerm] getName] {
+      D - DE {
+        lappend work [list $net 0]
+      }
+      Q - Q_N {
+        lappend work [list $net 1]
+      }
+    }
+  }
+  set found [dict create]
+  set seen  [dict create]
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    lassign [lindex $work $index] net forward
+    set key "[$net getName] $forward"
+    if {[dict exists $seen $key]} continue
+    dict set seen $key 1
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set found port:[$bterm getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$forward} {
+      set others [loads_of $net]
+    } else {
+      set others [driver_of $net]
+    }
+    foreach other $others {
+      set cell [$other getInst]
+      if {[dict exists $::status [$cell getName]]} {
+        dict set found [$cell getName] [center $cell]
+        continue
+      }
+      if {[is_sequential $cell]} continue
+      foreach iterm [$cell getITerms] {
+        set next [$iterm getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && [$iterm isOutputSignal] == $forward} {
+          lappend work [list $next $forward]
+        }
+      }
+    }
+  }
+  return $found
 }
 
-set siblings [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]] && [is_flop $inst]} {
-    dict lappend siblings [stem [$inst getName]] [center $inst]
-  }
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 set spot   [dict create]
 set anchor [dict create]
 foreach inst $new_insts {
-  set key [stem [$inst getName]]
-  if {[is_sequential $inst] && $site_spot ne ""} {
-    dict set spot [$inst getName] $site_spot
-    dict set anchor [$inst getName] 1
-  } elseif {[is_sequential $inst] && $key ne [$inst getName] && [dict exists $siblings $key]} {
-    set xs 0
-    set ys 0
-    set places [dict get $siblings $key]
-    foreach place $places {
-      set xs [expr {$xs + [lindex $place 0]}]
-      set ys [expr {$ys + [lindex $place 1]}]
-    }
-    dict set spot [$inst getName] [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
-    dict set anchor [$inst getName] 1
+  if {![is_sequential $inst]} continue
+  set reached [reached_cells $inst]
+  if {[dict size $reached] == 0} continue
+  set xs {}
+  set ys {}
+  dict for {name place} $reached {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
   }
+  set place [list [median $xs] [median $ys]]
+  dict set spot [$inst getName] $place
+  dict set anchor [$inst getName] 1
+  puts [format "eco: %s goes to (%.1f, %.1f) um, the median of %d existing cells and ports on its paths" \
+    [plain [$inst getName]] [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
+    [dict size $reached]]
 }
 
 # A new cell that drives existing pins stands among them, so that the path
-# that the change lengthens gains a gate and no wire. The registers of ECO 2
-# sit over 2 mm from the register port, whose read select would otherwise
-# follow them halfway.
+# that the change lengthens gains a gate and no wire.
 foreach inst $new_insts {
   if {[dict exists $anchor [$inst getName]]} continue
   set loads {}
@@ -636,6 +654,25 @@ proc choose_leaf {root inst} {
   error "eco: no leaf of [$root getName] has room for [$inst getName]"
 }
 
+# Highest net of the buffered tree above a net that has its polarity,
+# through buffers and inverter pairs
+proc tree_top {net} {
+  set top $net
+  set parity 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+    set inst [$driver getInst]
+    set parity [expr {$parity ^ [is_inverter $inst]}]
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    if {$parity == 0} {
+      set top $net
+    }
+  }
+  return $top
+}
+
 # The nearest net of a buffered tree
 proc nearest_branch {root inst} {
   set here [center $inst]
@@ -665,14 +702,17 @@ foreach entry $eco_roles {
       set far [expr {[distance [center $inst] [center [[driver_of $net] getInst]]] / double($dbu)}]
       set line [format "%s %s %d sinks before, driver %.1f um away" [plain $name] [plain [$net getName]] \
         [sink_count $net] $far]
-      if {$site_spot ne ""} {
-        append line [format ", %.1f um from the middle of ECO site %s" \
-          [expr {[distance [center $inst] $site_spot] / double($dbu)}] $::env(ECO_SITE)]
+      if {[dict exists $spot $name]} {
+        append line [format ", register %.1f um from its spot" \
+          [expr {[distance [center $inst] [dict get $spot $name]] / double($dbu)}]]
       }
       puts $leaves $line
     }
     reset {
-      set net [nearest_branch $root $inst]
+      # The patch names the reset net of one register of the change. A new
+      # register far from it takes the nearest branch of the whole tree, as
+      # a long wire from that net missed recovery at the register port.
+      set net [nearest_branch [tree_top $root] $inst]
     }
     default {
       continue
@@ -778,6 +818,127 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $listing
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Each repair round names the existing cells that it may change. Every other
+# existing cell is held, and a round that changes one fails the stage.
+
+proc existing {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::status $name] && [lindex [dict get $::status $name] 3] == [$inst getId]}]
+}
+
+proc write_cells {path} {
+  set out [open $path w]
+  foreach inst [$::block getInsts] {
+    if {![existing $inst]} continue
+    lassign [$inst getLocation] x y
+    puts $out "[plain [$inst getName]] [master_of $inst] $x $y [$inst getOrient]"
+  }
+  close $out
+}
+
+proc open_round {round cells} {
+  set out [open $::reports/round_${round}_open.txt w]
+  puts $out "# Existing cells that the $round repair round may change, written by flow/eco.tcl"
+  foreach name [lsort [dict keys $cells]] {
+    puts $out [plain $name]
+  }
+  close $out
+  write_cells $::reports/round_${round}_before.txt
+  puts "eco: $round round may change [dict size $cells] existing cells"
+}
+
+proc close_round {round} {
+  set files {}
+  foreach part {open before after} {
+    lappend files $::reports/round_${round}_$part.txt
+  }
+  lassign $files open before after
+  write_cells $after
+  set failed [catch {exec python3 scripts/eco_rounds.py --round $round --open $open --before $before \
+    --after $after 2>@1} output]
+  puts $output
+  if {$failed} {
+    error "eco: the $round round changed existing cells that it had to leave"
+  }
+  file delete $before $after
+}
+
+# Legalizes the cells that a round added or sized, with every other cell
+# locked where it stands
+proc legalize_sized {before} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [master_of $inst]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement
+}
+
+# Pins that a timing path passes: data pins of registers, every signal pin
+# of other cells
+proc path_pins {inst} {
+  set pins {}
+  set register [is_sequential $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {$register && [[$iterm getMTerm] getName] ni {D DE Q Q_N}} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc stops_paths {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [is_sequential $inst]}]
+}
+
+# Existing cells on timing paths through the new cells: the combinational
+# fan-in of every new cell's inputs and the fan-out of its outputs, each up
+# to the next register, macro or port. New cells start walks of their own.
+proc path_cells {} {
+  set work {}
+  foreach inst [$::block getInsts] {
+    if {![existing $inst]} {
+      lappend work [list $inst 0] [list $inst 1]
+    }
+  }
+  set cells [dict create]
+  set seen  [dict create]
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    lassign [lindex $work $index] inst forward
+    foreach iterm [path_pins $inst] {
+      if {[$iterm isOutputSignal] != $forward} continue
+      set net [$iterm getNet]
+      if {$forward} {
+        set others [loads_of $net]
+      } else {
+        set others [driver_of $net]
+      }
+      foreach other $others {
+        set cell [$other getInst]
+        if {![existing $cell] || [stops_paths $cell]} continue
+        set key "[$cell getName] $forward"
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        dict set cells [$cell getName] 1
+        lappend work [list $cell $forward]
+      }
+    }
+  }
+  return $cells
+}
 
 # ----------------------------------------------------------------------------
 # Timing of the new logic
@@ -900,6 +1061,7 @@ set setup_moves {}
 if {$::env(ECO_REBUILD) eq "off"} {
   set setup_moves {-skip_pin_swap -skip_gate_cloning}
 }
+open_round placement [dict create]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -setup_margin 0.3 {*}$setup_moves
 repair_timing -hold -hold_margin 0.05
@@ -930,6 +1092,7 @@ foreach name $locked {
   }
 }
 check_placement
+close_round placement
 report_slack repaired
 
 # ----------------------------------------------------------------------------
@@ -1026,6 +1189,7 @@ foreach name $locked {
     $inst setPlacementStatus LOCKED
   }
 }
+open_round global [dict create]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 repair_timing -setup -setup_margin 0.3 {*}$setup_moves
 repair_timing -hold -hold_margin 0.05
@@ -1043,6 +1207,7 @@ foreach name $locked {
   }
 }
 check_placement
+close_round global
 
 # Nets of cells that this round added, changed or took out lose their wires.
 set rewire [dict create]
@@ -1111,36 +1276,96 @@ puts "eco: routed wires give $slew_misses slew misses"
 
 # The stage's own extraction read up to 50 ps better than the routed timing
 # after fill, so repair aims 0.15 ns inside the period. Cells held for the
-# earlier rounds stay held for the slew repair.
+# earlier rounds stay held for the slew repair. Setup repair may then size
+# the existing cells on paths through the new ones, and every other existing
+# cell stays held and locked.
 if {$routed_setup < 0.15 || $slew_misses > 0} {
+  set open [path_cells]
+  open_round routed $open
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [master_of $inst] [$inst getLocation]]
+    dict set before [$inst getName] [list [master_of $inst] [$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
   foreach inst $held {
     $inst setDoNotTouch 1
   }
+
+  # Existing cells stay locked too, since repair legalizes its buffers as it
+  # goes and pushed a held neighbour aside by one site.
+  foreach inst [$block getInsts] {
+    if {[existing $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   repair_design -slew_margin 10 -cap_margin 10
   foreach inst $held {
+    if {[dict exists $open [$inst getName]]} {
+      $inst setDoNotTouch 0
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+
+  # Repair makes no cell moves of its own, but it legalizes a cell that it
+  # sized and took one 33 um where the room beside it ran out. A sized cell
+  # that ends farther than the frozen table's reach from its place gets its
+  # size and place back and is held from then on, and repair takes another
+  # pass.
+  set reach [expr {round($::env(ECO_REACH) * $dbu)}]
+  set kept {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {![existing $inst] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+      if {[dict exists $open [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setPlacementStatus PLACED
+      } else {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    if {$routed_setup < 0.15} {
+      repair_timing -setup -setup_margin 0.15 -few_cells -skip_cell_moves
+    }
+    legalize_sized $before
+    set far {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      lassign [dict get $before $name] master location
+      if {$master eq [master_of $inst]} continue
+      lassign $location x y
+      lassign [$inst getLocation] new_x new_y
+      if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+        lappend far $inst
+      }
+    }
+    if {[llength $far] == 0} break
+    foreach inst $far {
+      lassign [dict get $before [$inst getName]] master location orient
+      $inst swapMaster [$db findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+    legalize_sized $before
+    puts "eco: routed pass $pass gave [llength $far] sized cells their size and place back"
+  }
+  foreach inst [concat $held $kept] {
     $inst setDoNotTouch 0
   }
-  if {$routed_setup < 0.15} {
-    repair_timing -setup -setup_margin 0.15 -few_cells
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  set touched {}
+
+  set touched $kept
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [master_of $inst]} {
       lappend touched $inst
-    } elseif {![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
     }
   }
   set rewire [dict create]
@@ -1159,10 +1384,12 @@ if {$routed_setup < 0.15 || $slew_misses > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
+  close_round routed
   puts "eco: routed setup [format %.3f $routed_setup] ns, [llength $touched] cells sized or added on failing paths"
 }
 
 # Rerouted long nets can break antenna rules again.
+open_round antenna [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $reports/antenna_$round.rpt]
   puts "eco: antenna round $round, $violations violations"
@@ -1170,6 +1397,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
 }
+close_round antenna
 
 # ----------------------------------------------------------------------------
 # Change record
@@ -1189,12 +1417,13 @@ foreach inst [$block getInsts] {
   dict set present $name [$inst getId]
   if {[dict exists $status $name] && [lindex [dict get $status $name] 3] == [$inst getId]} {
     lassign [dict get $status $name] master location orient
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set places "[microns $x] [microns $y] [microns $new_x] [microns $new_y]"
     if {$master ne [master_of $inst]} {
-      puts $record "resized [plain $name] $master [master_of $inst]"
+      puts $record "resized [plain $name] $master [master_of $inst] $places"
     } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lassign $location x y
-      lassign [$inst getLocation] new_x new_y
-      puts $record "moved [plain $name] $master [microns $x] [microns $y] [microns $new_x] [microns $new_y]"
+      puts $record "moved [plain $name] $master $places"
     }
     continue
   }

@@ -48,6 +48,8 @@ step eco-patch-test make -s test-eco-patch
 step frozen-except-test make -s test-frozen-except
 step revision-test make -s test-revision
 step power-breakdown-test make -s test-power-breakdown
+step eco-rounds-test make -s test-eco-rounds
+step path-stages-test make -s test-path-stages
 step xcheck make -s xcheck
 
 # Partial-sum pipeline unit bench, in both simulators, and its bypass mutants
