@@ -157,8 +157,8 @@ cts: stitch
 
 route: cts
 	@$(STAMP) $(B)/stamps/route.stamp \
-	  --inputs $(B)/stamps/cts.stamp flow/setup.tcl flow/route.tcl $(SDC_FILES) \
-	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  --inputs $(B)/stamps/cts.stamp flow/setup.tcl flow/route.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_route.log flow/route.tcl
 
 finish: route

@@ -33,7 +33,10 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # A tied net that joins neighbouring SRAM pins can't be routed, because the
 # met4 pins stand 0.68 um apart on a 0.92 um track pitch. Every tied SRAM
-# input gets a tie cell of its own, in the first row past the halo.
+# input gets a tie cell of its own, in the first row past the halo. So does a
+# tied clock pin, and a pin at the end of a buffered constant, or repair
+# spreads one tie cell over the die through a tree of buffers whose long legs
+# break the slew limit at ss.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
@@ -109,11 +112,15 @@ set ties 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
+    if {$net eq "NULL"} continue
     set value [constant_of $net]
     if {$value eq ""} continue
+
+    # A pin alone on its tie cell's net is done already.
+    set driver [driver_of $net]
+    if {[llength [$net getITerms]] <= 2 && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
 
     set name [string map {\\ "" [ _ ] ""} [$macro getName]]_tie_[string map {[ _ ] ""} [[$iterm getMTerm] getName]]
     set tie  [odb::dbInst_create $block $tie_master $name]
@@ -259,6 +266,32 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
 detailed_placement
 global_route -end_incremental
+
+# A revision's settings may name a small buffer for the loads of input ports
+# that antenna repair gave a diode. The port's net runs from the die edge to
+# the first row past a macro, and only its loads can ease its slew, since
+# its driver stands outside the block.
+set port_load_cell ""
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+if {$port_load_cell ne ""} {
+  set resized 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set loads [[$bterm getNet] getITerms]
+    set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+    if {[lsearch -glob $masters sky130_fd_sc_hd__diode_*] < 0} continue
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {__buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size > 2} {
+        $inst swapMaster [$db findMaster $port_load_cell]
+        incr resized
+      }
+    }
+  }
+  puts "route: $resized port loads beside antenna diodes made $port_load_cell"
+}
 
 check_placement
 check_antennas -report_file $reports/antenna_global.rpt
