@@ -108,9 +108,10 @@ proc beyond_halo {macro iterm} {
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
+# The macros are listed first, since the loop removes dead buffers.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set ties 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+foreach macro $macros {
   foreach iterm [$macro getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
