@@ -216,14 +216,14 @@ picture: gds
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --start-def $(LAYOUT_DIR)/2_scan.def \
-	  --plan $(LAYOUT_DIR)/floorplan_plan.tcl --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+	  --plan $(LAYOUT_DIR)/floorplan_plan.tcl --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(FLOORPLAN_CHECK_ARGS)
 
 test-floorplan-check:
 	python3 -m unittest discover -s tests -p 'test_check_floorplan.py'
 
 check-route: routed-timing
 	python3 scripts/check_route.py --reports $(LAYOUT_DIR)/reports --pending signoff/pending --name $(DESIGN_TOP) \
-	  --asynchronous rst_core_n,rst_reg_n
+	  --asynchronous rst_core_n,rst_reg_n $(ROUTE_CHECK_ARGS)
 
 test-route-check:
 	python3 -m unittest discover -s tests -p 'test_check_route.py'
@@ -893,6 +893,14 @@ LP_FIRST_utilization := place
 LP_ARGS_scan-shift    = SCAN_NETLIST=$(LP_LAYOUT_DIR)/8_final.v
 LP_ARGS_skew          = SKEW_STAGE=8_final SKEW_LIMITS="$(SKEW_LIMITS_lp)" SKEW_REV=lp
 LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
+
+# lp ties its SRAMs' port 1 clocks low, so the timer finds those pins
+# unclocked. It keeps eco2's outline with fewer cells, since the clock gates
+# take the place of 10,777 hold muxes: its starting utilization is what its
+# cells give at that outline (49.2%, run 019), held between 47% and the
+# base's upper bound of 55%.
+LP_ARGS_check-route     = ROUTE_CHECK_ARGS="--tied-clocks *.u_macro/clk1"
+LP_ARGS_check-floorplan = FLOORPLAN_CHECK_ARGS="--start-utilization 47 55"
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function lp-handoff check-lp-abstract
 

@@ -90,7 +90,7 @@ def number_after(gate, path, text, label):
 # ----------------------------------------------------------------------------
 
 
-def check_timing(gate, reports, logs, asynchronous):
+def check_timing(gate, reports, logs, asynchronous, tied_clocks):
     seen = set()
     for mode in MODES:
         for corner in CORNERS:
@@ -119,6 +119,9 @@ def check_timing(gate, reports, logs, asynchronous):
                     # Asynchronous inputs are bounded by set_max_delay, not by an input delay.
                     ports = listed.split()
                     if item == "no_input_delay" and ports and all(port in asynchronous for port in ports):
+                        continue
+                    if item == "no_clock" and len(ports) == int(count) and tied_clocks and \
+                            all(any(fnmatch.fnmatchcase(pin, pattern) for pattern in tied_clocks) for pin in ports):
                         continue
                     if (item, mode) not in seen:
                         seen.add((item, mode))
@@ -285,11 +288,13 @@ def main():
     parser.add_argument("--name", default="ilminster_corr")
     parser.add_argument("--variant", default="base")
     parser.add_argument("--asynchronous", default="", help="comma-separated input ports bounded by set_max_delay")
+    parser.add_argument("--tied-clocks", default="", help="comma-separated patterns of clock pins tied off by design")
     args = parser.parse_args()
 
     gate = Gate(args.name, args.variant, read_pending(args.pending))
     asynchronous = {port for port in args.asynchronous.split(",") if port}
-    check_timing(gate, args.reports, args.logs or args.reports.parent, asynchronous)
+    tied_clocks = [pattern for pattern in args.tied_clocks.split(",") if pattern]
+    check_timing(gate, args.reports, args.logs or args.reports.parent, asynchronous, tied_clocks)
     check_macros(gate, args.reports)
     check_supplies(gate, args.reports)
     check_routing(gate, args.reports)

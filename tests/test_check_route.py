@@ -22,13 +22,14 @@ class CheckRoute(unittest.TestCase):
         shutil.copytree(CASE, self.work)
         self.reports = self.work / "reports"
         self.pending = self.work / "pending"
+        self.extra = []
 
     def tearDown(self):
         self.folder.cleanup()
 
     def run_check(self):
         command = [sys.executable, str(CHECK), "--reports", str(self.reports), "--pending", str(self.pending)]
-        return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+        return subprocess.run(command + self.extra, capture_output=True, text=True, cwd=ROOT)
 
     def edit(self, name, old, new):
         path = self.work / name
@@ -75,6 +76,26 @@ class CheckRoute(unittest.TestCase):
         report = self.reports / "timing" / "func_ss_100C_1v60" / "check_setup.rpt"
         report.write_text("Warning: There are 2 unconstrained endpoints.\n  scan_out[0]\n  scan_out[1]\n")
         self.assert_miss("ilminster_corr:constrained:unconstrained/func", "2 unconstrained endpoints")
+
+    def test_unclocked_pins_tied_off_by_design(self):
+        report = self.reports / "timing" / "func_ss_100C_1v60" / "check_setup.rpt"
+        report.write_text("Warning: There are 2 unclocked register/latch pins.\n"
+                          "  g_group[0].u_cs.u_macro/clk1\n  u_rb.u_macro/clk1\n")
+        self.extra = ["--tied-clocks", "*.u_macro/clk1"]
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_unclocked_pin_beyond_the_tied_ones(self):
+        report = self.reports / "timing" / "func_ss_100C_1v60" / "check_setup.rpt"
+        report.write_text("Warning: There are 2 unclocked register/latch pins.\n"
+                          "  u_rb.u_macro/clk1\n  u_capture.sample_count[3]$_DFF_P_/CLK\n")
+        self.extra = ["--tied-clocks", "*.u_macro/clk1"]
+        self.assert_miss("ilminster_corr:constrained:no_clock/func", "2 unclocked register/latch pins")
+
+    def test_unclocked_pin_without_tied_clocks(self):
+        report = self.reports / "timing" / "func_ss_100C_1v60" / "check_setup.rpt"
+        report.write_text("Warning: There are 1 unclocked register/latch pins.\n  u_rb.u_macro/clk1\n")
+        self.assert_miss("ilminster_corr:constrained:no_clock/func", "1 unclocked register/latch pins")
 
     def test_constraint_matches_nothing(self):
         self.edit("9_timing_shift_ss_100C_1v60.log", "routed_timing: constraints end",
