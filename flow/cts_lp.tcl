@@ -2,8 +2,9 @@
 # cts_lp.tcl : clock tree step of the low-power revision
 # ----------------------------------------------------------------------------
 
-# Clock trees
-clock_tree_synthesis
+# Clock trees. Left to choose, the builder roots clk_core in a buf_2, which
+# takes 0.62 ns at ss to drive the trunk from the port's 0.62 ns slew.
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16
 
 # ----------------------------------------------------------------------------
 # SRAM clock leaves
