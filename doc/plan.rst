@@ -1263,9 +1263,11 @@ gives the least N.
      - 20
 
 A gate's own clock pin costs about as much as one flop's, so at the load
-shares of eco2, nearly all under 5%, one flop already pays. The plan gates
-banks of at least four bits, so that each gate is worth its enable logic and
-its place, and leaves 80 narrower banks that would save 0.29 mW (run 017).
+shares of eco2, nearly all under 5%, one flop already pays. The lp RTL gates
+banks of at least eight bits, the width that still pays at a load share of
+0.75, so that a bank pays even where its enable is far busier than the
+workload shows, and each gate is worth its enable logic and its place. Run
+017 counts 80 banks under four bits, which would save 0.29 mW.
 
 Table 20 gives the savings that each measure is expected to bring, in the
 order in which they apply.
@@ -1338,6 +1340,98 @@ The probe's load conditions follow the eco2 RTL and change with it. Power
 and the SRAM figures rest on the SRAMs' typical view and 5 mW each, so they
 are estimates.
 
+9.3 Design of the lp revision
+-----------------------------
+
+The lp revision applies five patches to eco2's RTL, under ``lp/``, and
+changes no port, SRAM, constraint or testbench file. ``make revision
+REV=lp`` builds its tree from eco2's and fails where the tree's testbench,
+models, test cases, reference model or design.json bench entry differ from
+eco2's. Table 21 lists the measures as built.
+
+.. list-table:: Table 21. Measures of the lp revision
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Measure
+   * - 01 SRAM clocks
+     - clk1 of every SRAM tied to 0. clk0 behind a clock gate in the
+       wrapper, enabled by the port's select, test enable on scan_en.
+   * - 02 Read and scheduler banks
+     - Each wrapper's read register on its read flag, and the schedulers'
+       slot, address and write-data banks.
+   * - 03 Partial-sum banks
+     - The 28 channel states of each pipeline, one gate each, the dump
+       context, rotator, addends, sums, product unit and record queue
+       entries.
+   * - 04 Capture, result and register banks
+     - Sample count, packing lanes, histogram, time marks, the result
+       buffer's queue and halves, the register port's command, access,
+       hold, gain and event banks, and the clk_reg side's request and
+       read data.
+   * - 05 Engine banks
+     - Each engine's four context words, its read register and its pass
+       and epoch dump words.
+
+Banks of fewer than eight bits keep their enable flops, and so do these
+wider ones: the carrier phase (it loads on nearly every cycle of a pass and
+lies on the engines' longest path), the code generator's phase, delay and
+shift registers (they step on every sample, and their enable comes from a
+32-bit carry), the result data register (its enable is the res_ready input,
+with a 4.3 ns budget) and the gain codes (their reset value is not zero).
+Every gate's enable comes from a register or shallow logic, at least 3.0 ns
+before the gate's clock at ss in synthesis, because a gate stands about
+2.3 ns earlier in the tree than the flops behind it.
+
+The engine bank gates stand beside each engine at group level, not inside
+the engine, because the testbench counts every clock-gate cell under an
+engine instance as one of the 14 engine and 70 tap gates whose edges it
+checks. The layout is flat, so the place in the hierarchy changes nothing
+in the netlist's function or placement.
+
+Synthesis gives 68,347 cells, of which 19,596 are flops and 17,759 of
+those sit behind 361 gates, against eco2's 82,102 cells and 11,718 flops
+behind 84 gates. The starting utilization at eco2's outline is therefore
+49.2%, which the floorplan check holds between 47% and 55% for lp.
+
+The tree step of lp (``flow/cts_lp.tcl``, run 018) builds a plain tree,
+rooted in a clkbuf_16, without the skew bound of base and the ECOs, so that
+branches are no longer padded to the depth of the tap accumulators. Each
+SRAM clock pin stays a sink of the tree builder, and the leaf that drives it
+is moved to the row nearest the pin and made a size 8 clock cell. Every
+SRAM port 1 clock pin and every SRAM input behind a buffered constant gets a
+tie cell of its own before routing. Table 22 gives the measured power of
+the first lp layouts against eco2.
+
+.. list-table:: Table 22. Power of lp against eco2 by group, runs 017 and 019
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - eco2, mW
+     - lp, mW
+   * - Clock network
+     - 44.41
+     - 23.05
+   * - Registers
+     - 67.18
+     - 25.16
+   * - Combinational logic
+     - 8.36
+     - 8.22
+   * - SRAMs, with 5 mW each
+     - 100.74
+     - 56.85
+   * - Total
+     - 220.68
+     - 113.29
+
+The lp layout of run 019 (layout L5) draws 113.29 mW, 76.7 mW under the
+goal, close to the plan's 111.55 mW before the chain cells. Its tree
+inserts 3.324 ns at ss with 0.333 ns of skew, and the SRAM clock pins see
+0.035 to 0.048 ns of slew at tt.
+
 10 Late changes
 ===============
 
@@ -1355,9 +1449,9 @@ thus extended by H samples. STATUS[8] is a write-1-to-clear bit that sets on
 each sample treated as blanked. The change is about 50 gates and 9 flops
 (the field, the counter and the status bit).
 
-Table 21 lists what the base revision provides for these changes.
+Table 23 lists what the base revision provides for these changes.
 
-.. list-table:: Table 21. Provisions for the changes
+.. list-table:: Table 23. Provisions for the changes
    :header-rows: 1
    :widths: 60 20 20
 
@@ -1406,7 +1500,7 @@ through the change's own gates, joins an existing clock leaf there and is
 stitched into the nearest scan chain. ECO 2's counter thus lands in the room
 kept by the capture unit's blanking logic, and its field and status bit
 beside the register port. Each change is proved equivalent to the changed RTL and
-signed off again with the same limits. Table 22 lists the sign-off variants.
+signed off again with the same limits. Table 24 lists the sign-off variants.
 
 A change adds only its new function, so that every existing cell whose
 function it does not alter stays. Its added logic is a small module under
@@ -1445,7 +1539,7 @@ registered blank flag except its scan data input, and the read of the new
 field and bit is ORed into the existing read select of bits 11 to 8, which
 read zero at those addresses before.
 
-.. list-table:: Table 22. Sign-off variants
+.. list-table:: Table 24. Sign-off variants
    :header-rows: 1
    :widths: 20 50 30
 
@@ -1506,10 +1600,10 @@ a move beyond D means that the room beside the new cells ran out or that the
 cell moved for another reason, and the table is not written until the move
 is understood.
 
-Table 23 gives the moves in the layouts of run 009. That run wrote no change
+Table 25 gives the moves in the layouts of run 009. That run wrote no change
 record, so the figures come from the difference of the routed DEFs.
 
-.. list-table:: Table 23. Moves by legalization, run 009
+.. list-table:: Table 25. Moves by legalization, run 009
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1539,10 +1633,10 @@ as it goes.
 ==============================
 
 The design differs from the first plan where its second review or the
-testbench found a failing case or a field did not fit. Table 24 lists the
+testbench found a failing case or a field did not fit. Table 26 lists the
 changes, and the Ilminster-CORR design review gives the cases.
 
-.. list-table:: Table 24. Changes from the first plan
+.. list-table:: Table 26. Changes from the first plan
    :header-rows: 1
    :widths: 50 50
 

@@ -48,4 +48,8 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 016   e31b0e9   14       sign-off       0         0         +0.095      n/a       n/a    n/a          eco2 partial: 3 groups pass, setup +0.175
 017   11531bb   14       power          n/a       n/a       n/a         n/a       n/a    n/a          eco2 by part, 220.68 mW; lp plan 107.7 mW
 018   e3d8ef8   14       clock tree     -0.073    n/a       -0.031 ff   n/a       n/a    n/a          lp tree step on the base placement, no repair
+019   242cbc2   14       lp layout      0         0         +0.092 ff   0         0      n/a          L1, base tree: 111.15 mW, 4.153 ns, +0.150
+019   abaf1c1   14       lp layout      0         0         +0.094 ff   0         0      n/a          L2, lp tree: 111.90 mW, electrical fails
+019   f3b64db   14       lp layout      0         0         +0.093 ff   0         0      n/a          L3, own tie cells: 3.538 ns, +0.347
+019   6fd0dc1   14       lp layout      0         0         +0.069 ff   0         0      n/a          L5, clkbuf_16 root: 113.29 mW, 3.324 ns
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
