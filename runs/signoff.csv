@@ -28,16 +28,16 @@ ilminster_corr-eco1,synth_cells,82052
 ilminster_corr-eco1,timed_endpoints,102998
 ilminster_corr-eco1,wire_length_um,4.96955e+06
 ilminster_corr-eco2,bench_block_cycles,4987
-ilminster_corr-eco2,cell_area_um2,1.16888e+06
+ilminster_corr-eco2,cell_area_um2,1.16838e+06
 ilminster_corr-eco2,core_area_um2,4.49453e+06
 ilminster_corr-eco2,die_area_um2,4.54231e+06
 ilminster_corr-eco2,excepted_endpoints,23552
 ilminster_corr-eco2,exceptions,11
-ilminster_corr-eco2,hold_slack_ns,0.094514
+ilminster_corr-eco2,hold_slack_ns,0.094516
 ilminster_corr-eco2,max_delays_ns,9.62
 ilminster_corr-eco2,period_ns,9.62
-ilminster_corr-eco2,power_mw,220.685
-ilminster_corr-eco2,setup_slack_ns,0.094237
+ilminster_corr-eco2,power_mw,220.684
+ilminster_corr-eco2,setup_slack_ns,0.175192
 ilminster_corr-eco2,synth_cells,82102
 ilminster_corr-eco2,timed_endpoints,103052
-ilminster_corr-eco2,wire_length_um,5.01867e+06
+ilminster_corr-eco2,wire_length_um,5.00661e+06

@@ -20,36 +20,62 @@ group A's five SRAMs in the north row, group B's in the south row, the
 result buffer at the east end of the middle band, and the routed logic
 between them.
 
+The low-power revision lp keeps eco2's function, outline, pins, SRAMs and
+constraints, and gates the clocks of its enable registers and SRAMs. Its
+first layouts (run 019) draw 113.29 mW on the workload against eco2's
+220.68 mW. The picture below was written by flow/picture.py from the routed
+GDS of lp's layout L5 (commit 6fd0dc1), which has not yet had a whole
+sign-off run.
+
+![Routed layout of lp](doc/images/layout_lp.png)
+
 Targets and results
 -------------------
 
 The table compares the specification's targets with the measured figures.
 The base revision's figures come from its release run SO16 (release 1.1,
 commit 058e7a1, run 015), whose routed DEF is byte for byte that of SO5 and
-of release 1.0. The eco2 figures come from SO18, the release run of the
-eco2 layout of run 014 in the same call, which repeated the figures of its
-recorded run SO15 (commit 4e8d371). The
+of release 1.0. The eco2 figures come from SO19, the recorded run, at commit 2ac4783, of
+the eco2 layout of run 016 (routed DEF 11422433...), which places ECO 2's
+new registers by their paths (run 020). The
 flow's own figures come from the same layouts but from the router's
 extraction, which gives about 10% more wire capacitance than the sign-off
 command's, so the flow reads long-wire paths as slower (run 013).
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO16 slack | met; worst +0.094 ns | SO18 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO16 slack | met; worst +0.095 ns | SO18 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO16 slack | met; worst +3.499 ns (reset recovery) | SO18 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO16 sdc, clocks, slack | same constraints | SO18 sdc |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.4% routed, same outline and pins | utilization check; SO18 frozen |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO16 ir | 0.51% (9.2 mV) at 221 mW | SO18 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO16 bench | 4,987 cycles | SO18 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO16 size | 82,009 cells | SO18 size |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO16 slack | met; worst +0.175 ns | SO19 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO16 slack | met; worst +0.095 ns | SO19 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO16 slack | met; worst +3.771 ns | SO19 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO16 sdc, clocks, slack | same constraints | SO19 sdc |
+| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.3% routed, same outline and pins | utilization check; SO19 frozen |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO16 ir | 0.51% (9.2 mV) at 221 mW | SO19 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO16 bench | 4,987 cycles | SO19 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO16 size | 82,009 cells | SO19 size |
 | Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.617 ns left after ECO 1 (0.302 ns in the flow) | SO14 (014) |
 | ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
-| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | 9 used by ECO 2, whose flops lie at most 86.8 um from the room's middle | 015 |
-| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 209 cells with buffers; ECO 2: 38 gates and 9 flops, 221 cells with buffers | 014 |
-| Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 7 resized, 4 of them also moved (ECO 2); none removed | SO17, SO18 frozen |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO18 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 mutants | 30 of 30, 20 of 20 in control | SO18 mutants |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | ECO 2's four counter flops use its leaves; its field and status bit sit by the register port | 016 |
+| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 209 cells with buffers; ECO 2: 38 gates and 9 flops, 190 cells with buffers | 014, 016 |
+| Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 4 resized, none moved or removed (ECO 2) | SO17, SO19 frozen |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO19 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 mutants | 30 of 30, 20 of 20 in control | SO19 mutants |
+
+The lp revision has had no whole sign-off run yet. The next table gives
+the figures of its layout L5 (run 019, commit 6fd0dc1): timing from the
+flow's routed timing, power from the sign-off command's power group alone,
+and the clock tree from the skew check.
+
+| Figure | Aim | lp, layout L5 | eco2 |
+|---|---|---|---|
+| Workload power at tt | at most 190 mW | 113.29 mW | 220.68 mW (SO19) |
+| Setup at ss, flow | met | +0.200 ns | +0.152 ns (run 016) |
+| Hold at ff, flow | met | +0.069 ns | +0.098 ns (run 016) |
+| clk_core insertion at ss | at most 3.5 ns | 3.324 ns | 4.640 ns (run 016) |
+| clk_core skew at ss | at most 0.48 ns | 0.333 ns | 0.277 ns (run 016) |
+| SRAM clock-pin slew at tt | at most 0.08 ns | 0.035 to 0.048 ns | 0.127 to 0.194 ns (base, commit dcaae64) |
+| Cells after synthesis | | 68,347 | 82,102 (SO19) |
+| Flops behind clock gates | | 17,759 of 19,596, 361 gates | 11,718 of 19,593, 84 gates |
+| Starting utilization at the outline | | 49.2% | 54.0% |
 
 The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
@@ -80,11 +106,39 @@ tables come from the change records that the layout stage writes, and the
 generator fails on any change outside them. The testbench catches every
 mutant in all three revisions (run 012).
 
-Open: nothing stands open against a target of the specification. One own
-check stands open in all three revisions: the SRAM clock pins are slower at
-the typical corner than the skew check allows (first weakness below). It is
-listed in signoff/pending, so `make signoff` reports the skew check as open
-and goes on. The weaknesses below stay.
+Since release 1.1, the ECO stage holds every existing cell off the ECO's
+paths in each repair round and fails on a change outside the list, the
+frozen table measures every moved cell against its reach, resized or not,
+and ECO 2's new registers are placed where their paths are shortest (run
+016). eco1's routed DEF stays 889d9231..., eco2's becomes 11422433..., and
+its recorded run SO19 gives SIGNOFF PASS with setup +0.175 ns at ss (run
+020). The base layout, rebuilt at commit a68a9c7, keeps its routed DEF
+89ddb201.... The cause of ECO 2's thin setup was not the distance of its
+registers: ECO 2 ORs the new field and status bit into the register read
+select at its last gate, on the base's worst path, so its two gates and
+their load, with the sizes that the unrestricted routed repair then gave
+that path, took eco2's worst setup at ss to +0.094 ns in SO18 (+0.021 ns in
+the flow). The new registers' distance from the register port cost buffers
+but no slack on that path (run 016).
+
+The lp revision (specification sections 9.2 and 9.3) is built from its own
+RTL by the whole flow, with its own tree step. Its layout L5 draws
+113.29 mW and passes every own check (run 019), and selected groups of the
+sign-off command passed on its earlier layouts.
+
+Open:
+
+- lp has had no whole sign-off run, so it is not signed off, and release
+  1.2 (one clean-clone `make signoff` of all four revisions with release
+  runs, and the hand-off views of lp and of the new eco2 with lp's abstract
+  compared to eco2's) is not made. The integration guide does not yet
+  describe lp, and its eco2 tables still give the layout of release 1.1.
+- One own check stands open in base, eco1 and eco2: the SRAM clock pins are
+  slower at the typical corner than the skew check allows (first weakness
+  below). It is listed in signoff/pending, so `make signoff` reports the
+  skew check as open and goes on. lp meets it.
+
+The weaknesses below stay.
 
 The base revision's own checks are the X check after reset, the scan shift
 through all eight chains of 2,448 flops, skew and insertion delay over every
@@ -104,8 +158,9 @@ revision before it. Both route clean, meet setup and hold in both modes at
 all three corners, are proved equivalent to their patched RTL, and pass the
 scan shift, X, utilization, frozen-table and partial-sum unit checks, and
 the skew check but for the SRAM clock-pin slew at tt.
-ECO 2's nine flops sit in the room kept by the capture unit's blanking
-logic, on the clk_core leaves there.
+ECO 2's four counter flops sit in the room kept by the capture unit's
+blanking logic, on the clk_core leaves there, and its field and status bit
+beside the register port (run 016).
 
 Known weaknesses, written down and not hidden:
 
@@ -118,12 +173,22 @@ Known weaknesses, written down and not hidden:
   and latch pins only, so its runs pass.
 - ECO 1's clamp needs one gate for each of the 128 partial-sum register
   inputs, so it is 152 gates against the estimate of 80, which is about
-  what one of the two pipelines takes. ECO 2's flops sit 2.3 mm from the register port, as the plan
-  keeps its room by the capture unit, and the nets between take 169 of its
-  221 cells as buffers.
+  what one of the two pipelines takes. ECO 2 creates 190 cells, 140 of
+  them buffers and inverters (run 016).
 - ECO 2's read of the new field and bit lengthens the base's worst path,
-  the register read select, which keeps +0.094 ns at ss in sign-off
-  and +0.021 ns in the flow's routed timing.
+  the register read select, which keeps +0.175 ns at ss in sign-off (SO19)
+  and +0.152 ns in the flow's routed timing (run 016).
+- lp's engine bank gates stand beside the engines at group level, because
+  the testbench counts every clock-gate cell inside an engine as one of its
+  14 engine and 70 tap gates. A hand-made change that drops `enable_rise`
+  from a partial-sum channel gate's enable passed the testbench, so that
+  term is not tested. Repair sized 165 of lp's 361 gates below
+  sdlclkp_4, and lp's clk_reg tree inserts 0.808 ns at tt against the skew
+  check's 0.81 ns (run 019).
+- The tree step of base and the ECOs bounds skew with an option of the
+  router's own (`-max_skew`), which OpenROAD's tree builder lacks. It stays,
+  since the base layout must not change; lp's tree step uses OpenROAD's
+  options only.
 - The sign-off command's mutants cannot reach the partial-sum unit
   testbench, which stands in for the bypass (`make test-psum-unit`). The
   clock-gate edge counts that catch two of the former survivors run on the
