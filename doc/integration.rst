@@ -490,3 +490,47 @@ pass, and ``res_valid``'s clock-to-output in the smallest table entry is
 5.62 ns at ss, 3.02 ns at tt and 1.97 ns at ff, within 0.1 ps of base.
 Release 1.0's eco2 views (run 011) belong to the eco2 layout of run 009 and
 are replaced.
+
+11 The lp revision
+==================
+
+The lp revision keeps eco2's function, pins, pin order, outline, SRAMs,
+constraints and port budgets, and gates the clocks of its enable registers
+and SRAMs (Ilminster-CORR specification, sections 9.2 and 9.3). Firmware
+and the testbench see no difference. It has not yet had a whole sign-off
+run, so its views are for trial integration only.
+
+The lp views are written by ``make lp-handoff``, and ``make
+check-lp-abstract`` compares them with eco2's. On the lp layout L5 of run
+019 and the eco2 layout of run 016 (run 021), the LEF abstracts are equal
+in size and in all 191 pins with their shapes and layers, the pin order is
+the same, and both constraint files of each read alone without warnings.
+Table 11 gives what changes for chip integration.
+
+.. list-table:: Table 11. eco2 and lp views, run 021
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - eco2
+     - lp
+   * - Workload power at tt (runs 017, 019)
+     - 220.68 mW
+     - 113.29 mW
+   * - res_valid clock-to-output, smallest table entry, ss / tt / ff
+     - 5.62 / 3.02 / 1.97 ns
+     - 4.20 / 2.25 / 1.47 ns
+   * - Worst input hold at ff (make handoff-hold)
+     - 0.014 ns, reg_addr[4]
+     - 0.017 ns, reg_addr[1]
+   * - Flops and scan chain lengths
+     - 19,593, 2,448 to 2,454
+     - 19,596, 2,449 to 2,450
+   * - Clock gates, all with test enable on scan_en
+     - 84
+     - 361
+
+The clock-to-output times fall because lp's clock tree inserts about
+1.3 ns less at ss. In shift mode every clock gate passes its clock, as in
+eco2. The SRAMs' port 1 clocks are tied low inside the block, and nothing
+outside it reaches them.
