@@ -436,17 +436,17 @@ specification, section 10, and the Ilminster-CORR interface specification).
 Firmware that writes CONTROL for the run bit alone sets the hold-off to 0 in
 eco2, which is the base behaviour.
 
-Table 10 gives the figures of the eco2 layout of run 014 (ECO 2 laid from
-its added logic on the eco1 layout of the same run, with the nine new flops
-in the room by the capture unit) beside the base layout of run 008. Slack is
-given twice. The sign-off figures come from the release runs SO16 of base
-and SO18 of eco2 (run 015), and bind. The flow's
+Table 10 gives the figures of the eco2 layout of run 016 (ECO 2 laid from
+its added logic on the eco1 layout of the same run, each new flop where its
+paths are shortest) beside the base layout of run 008. Slack is given
+twice. The sign-off figures come from the release run SO16 of base (run
+015) and the recorded run SO19 of eco2 (run 020), and bind. The flow's
 routed timing extracts the wires with the router's own extraction, which
 gives about 10% more wire capacitance than the sign-off command's, and so
 reads lower slack on long wires (run 013). On eco2's register read select,
-the worst path of both timers, the gap is 0.07 ns. No run record holds the
-skew check's figures of the eco2 layout of run 014 or of the base layout at
-ff, so the table gives the clock tree at ss for base alone.
+the worst path of both timers, the gap is 0.02 ns. No run record holds the
+skew check's figures of the base layout at ff, so the table gives the clock
+tree at ss.
 
 .. list-table:: Table 10. Base and eco2 layouts
    :header-rows: 1
@@ -455,41 +455,41 @@ ff, so the table gives the clock tree at ss for base alone.
    * - Figure
      - base
      - eco2
-   * - Worst setup, func, ss, sign-off (SO16, SO18)
+   * - Worst setup, func, ss, sign-off (SO16, SO19)
      - +0.382 ns
-     - +0.094 ns
-   * - Worst setup, func, ss, flow (runs 008, 014)
+     - +0.175 ns
+   * - Worst setup, func, ss, flow (runs 008, 016)
      - +0.342 ns
-     - +0.021 ns
-   * - Worst hold, func, ff, sign-off (SO16, SO18)
+     - +0.152 ns
+   * - Worst hold, func, ff, sign-off (SO16, SO19)
      - +0.096 ns
      - +0.095 ns
-   * - Worst hold, func, ff, flow (runs 008, 014)
+   * - Worst hold, func, ff, flow (runs 008, 016)
      - +0.098 ns
      - +0.098 ns
-   * - Worst setup, shift, ss, sign-off (SO16, SO18)
+   * - Worst setup, shift, ss, sign-off (SO16, SO19)
      - +4.576 ns
-     - +3.499 ns
-   * - Worst setup, shift, ss, flow (runs 009, 014)
+     - +3.771 ns
+   * - Worst setup, shift, ss, flow (runs 009, 016)
      - +4.431 ns
-     - +3.297 ns
+     - +3.607 ns
    * - Flops and scan chain lengths
      - 19,584, 8 x 2,448
-     - 19,593, chain 0 2,457, others 2,448
-   * - clk_core insertion and skew at ss, skew check (run 008)
+     - 19,593, chains 0 and 7 2,452 and 2,454, others 2,448
+   * - clk_core insertion and skew at ss, skew check (runs 008, 016)
      - 4.623 and 0.261 ns
-     - not recorded (same tree, nine more sinks)
+     - 4.640 and 0.277 ns
 
 The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco
 REV=eco2``. Their timing models and netlists differ from base; the abstract,
 the pin order and the SRAM views are the same. The eco2 views of release
 1.1 (run 015) belong to the eco2 layout of run 014 and were built from a
-clean clone of commit 058e7a1: the abstract, constraint and pin-order checks
+clean clone of commit 058e7a1. Those of the layout of run 016 were built in
+the working build (run 021): the abstract, constraint and pin-order checks
 pass, and ``res_valid``'s clock-to-output in the smallest table entry is
-5.62 ns at ss, 3.02 ns at tt and 1.97 ns at ff, within 0.1 ps of base.
-Release 1.0's eco2 views (run 011) belong to the eco2 layout of run 009 and
-are replaced.
+5.62 ns at ss, 3.02 ns at tt and 1.97 ns at ff, as in release 1.1. No clean
+clone has built them yet.
 
 11 The lp revision
 ==================

@@ -132,9 +132,8 @@ Open:
   1.2 (one clean-clone `make signoff` of all four revisions with release
   runs, and the hand-off views of lp and of the new eco2 from a clean
   clone) is not made. The views built in the working build (run 021) show
-  lp's abstract and pin order equal to eco2's, and the integration guide's
-  section 11 gives what lp changes; its eco2 table 10 still gives the
-  layout of release 1.1.
+  lp's abstract and pin order equal to eco2's, and the integration guide
+  gives what lp changes (section 11) and the new eco2 layout (Table 10).
 - One own check stands open in base, eco1 and eco2: the SRAM clock pins are
   slower at the typical corner than the skew check allows (first weakness
   below). It is listed in signoff/pending, so `make signoff` reports the
