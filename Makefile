@@ -883,7 +883,7 @@ SKEW_LIMITS_lp         = --max-skew clk_core=$(SKEW_MAX_lp) --max-skew clk_reg=0
                          --max-insertion clk_reg@ss_100C_1v60=1.90 --max-insertion clk_reg@tt_025C_1v80=0.81 \
                          --max-insertion clk_reg@ff_n40C_1v95=0.72
 
-LP_TARGETS := synth floorplan place stitch cts route finish layout routed-timing gds picture \
+LP_TARGETS := synth floorplan place stitch cts route finish layout routed-timing gds picture equiv \
               check-floorplan check-route xcheck scan-shift skew utilization eco-density psum-unit
 
 # Checks that read the routed or placed layout build it first.

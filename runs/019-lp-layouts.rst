@@ -93,6 +93,14 @@ a clkbuf_16 and inserts 3.324 ns, with every own check of lp passing:
    scan_shift: all 8 chains pass, 19596 flops
    eco_density: 25 ungated clk_core leaves within 100 um of the capture site ... 166 spare sinks
 
+``make lp-equiv`` then proved L5's routed netlist equal to lp's RTL, with
+scan_en and test_mode held at 0 and the clock gates compared as the cells
+that the RTL instantiates:
+
+.. code-block:: text
+
+   equiv: build/lp/ilminster_corr/layout/8_final.v: equal after 33 s
+
 The power of L5 by group, against eco2's in run 017, is given below.
 
 ==========================  ===========  ===========
