@@ -256,9 +256,12 @@ lp-layout` (or any other flow target or own check behind `lp-`, such as
 `lp-cts` or `lp-skew`) runs the whole flow on it in build/lp. Its testbench,
 models, cases, reference model and bench entry are eco2's, and `make
 revision REV=lp` fails where they differ or where an lp patch changes
-anything outside rtl/. The clock tree stage sources the Tcl file that
-LAYOUT_SETTINGS_lp names (flow/lp_settings.tcl where it exists), and the
-skew check takes lp's aims from SKEW_MAX_lp and SKEW_INSERTION_MAX_lp. `make
+anything outside rtl/. The clock tree and route stages source the Tcl file
+that LAYOUT_SETTINGS_lp names (flow/lp_settings.tcl), which gives lp's tree
+step (flow/cts_lp.tcl) and the cell for port loads beside antenna diodes,
+and the skew check takes lp's aims from SKEW_MAX_lp, SKEW_INSERTION_MAX_lp
+and SKEW_SRAM_SLEW_MAX_lp. `make lp-equiv` proves lp's routed netlist equal
+to its RTL. `make
 lp-function` runs the sign-off command's function checks on
 signoff/ilminster_corr_lp.toml, and `make check-lp-abstract` compares lp's
 hand-off abstract and pin order with eco2's (`make lp-handoff` writes lp's
@@ -288,6 +291,7 @@ Repository
 | scripts/ | floorplan generation and own checks |
 | tools/ | tool command lines, synthesis and equivalence scripts, versions |
 | eco/ | RTL and test patches of the two ECO revisions |
+| lp/ | RTL patches of the low-power revision |
 | signoff/ | sign-off configurations of the four revisions, frozen tables, feed points and locked limits |
 | doc/ | specification, interface, design review, integration guide and pin order |
 | runs/ | run table, run records and the sign-off record |
