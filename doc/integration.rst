@@ -497,8 +497,9 @@ clone has built them yet.
 The lp revision keeps eco2's function, pins, pin order, outline, SRAMs,
 constraints and port budgets, and gates the clocks of its enable registers
 and SRAMs (Ilminster-CORR specification, sections 9.2 and 9.3). Firmware
-and the testbench see no difference. It has not yet had a whole sign-off
-run, so its views are for trial integration only.
+and the testbench see no difference. Its layout L5 is signed off by the
+recorded run SO20 (run 022), but its views come from the working build and
+no release, so they are for trial integration only.
 
 The lp views are written by ``make lp-handoff``, and ``make
 check-lp-abstract`` compares them with eco2's. On the lp layout L5 of run

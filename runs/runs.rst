@@ -54,4 +54,5 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 019   6fd0dc1   14       lp layout      0         0         +0.069 ff   0         0      n/a          L5, clkbuf_16 root: 113.29 mW, 3.324 ns
 020   2ac4783   14       sign-off       0         0         +0.095      0         0      1,168,380    SO19, eco2 of run 016: SIGNOFF PASS, +0.175
 021   5ace38d   14       hand-off       n/a       n/a       +0.017 ff   n/a       n/a    n/a          eco2 of run 016 and lp L5: abstracts equal
+022   a68a9c7   14       sign-off       0         0         +0.076      0         0      n/a          SO20, lp L5: SIGNOFF PASS, 113.29 mW
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================

@@ -41,3 +41,17 @@ ilminster_corr-eco2,setup_slack_ns,0.175192
 ilminster_corr-eco2,synth_cells,82102
 ilminster_corr-eco2,timed_endpoints,103052
 ilminster_corr-eco2,wire_length_um,5.00661e+06
+ilminster_corr-lp,bench_block_cycles,4987
+ilminster_corr-lp,cell_area_um2,1.07052e+06
+ilminster_corr-lp,core_area_um2,4.49453e+06
+ilminster_corr-lp,die_area_um2,4.54231e+06
+ilminster_corr-lp,excepted_endpoints,23564
+ilminster_corr-lp,exceptions,11
+ilminster_corr-lp,hold_slack_ns,0.076299
+ilminster_corr-lp,max_delays_ns,9.62
+ilminster_corr-lp,period_ns,9.62
+ilminster_corr-lp,power_mw,113.286
+ilminster_corr-lp,setup_slack_ns,0.405997
+ilminster_corr-lp,synth_cells,68336
+ilminster_corr-lp,timed_endpoints,103624
+ilminster_corr-lp,wire_length_um,4.55149e+06

@@ -24,8 +24,8 @@ The low-power revision lp keeps eco2's function, outline, pins, SRAMs and
 constraints, and gates the clocks of its enable registers and SRAMs. Its
 first layouts (run 019) draw 113.29 mW on the workload against eco2's
 220.68 mW. The picture below was written by flow/picture.py from the routed
-GDS of lp's layout L5 (commit 6fd0dc1), which has not yet had a whole
-sign-off run.
+GDS of lp's layout L5 (commit 6fd0dc1), which its recorded sign-off run
+SO20 passed (run 022).
 
 ![Routed layout of lp](doc/images/layout_lp.png)
 
@@ -60,10 +60,11 @@ command's, so the flow reads long-wire paths as slower (run 013).
 | Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO19 coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 mutants | 30 of 30, 20 of 20 in control | SO19 mutants |
 
-The lp revision has had no whole sign-off run yet. The next table gives
-the figures of its layout L5 (run 019, commit 6fd0dc1): timing from the
-flow's routed timing, power from the sign-off command's power group alone,
-and the clock tree from the skew check.
+The next table gives the figures of lp's layout L5 (run 019, commit
+6fd0dc1): timing from the flow's routed timing, power from the sign-off
+command's power group alone, and the clock tree from the skew check. Its
+recorded sign-off run SO20 gave SIGNOFF PASS with 113.29 mW, setup +0.406 ns
+at ss and hold +0.076 ns at ff (run 022).
 
 | Figure | Aim | lp, layout L5 | eco2 |
 |---|---|---|---|
@@ -123,15 +124,15 @@ but no slack on that path (run 016).
 
 The lp revision (specification sections 9.2 and 9.3) is built from its own
 RTL by the whole flow, with its own tree step. Its layout L5 draws
-113.29 mW and passes every own check (run 019), and selected groups of the
-sign-off command passed on its earlier layouts.
+113.29 mW and passes every own check (run 019), and its recorded sign-off
+run SO20 gives SIGNOFF PASS (run 022).
 
 Open:
 
-- lp has had no whole sign-off run, so it is not signed off, and release
-  1.2 (one clean-clone `make signoff` of all four revisions with release
-  runs, and the hand-off views of lp and of the new eco2 from a clean
-  clone) is not made. The views built in the working build (run 021) show
+- lp is signed off by its recorded run SO20, but release 1.2 (one
+  clean-clone `make signoff` of all four revisions with release runs, and
+  the hand-off views of lp and of the new eco2 from a clean clone) is not
+  made. The views built in the working build (run 021) show
   lp's abstract and pin order equal to eco2's, and the integration guide
   gives what lp changes (section 11) and the new eco2 layout (Table 10).
 - One own check stands open in base, eco1 and eco2: the SRAM clock pins are
