@@ -45,6 +45,7 @@ export SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(VIEW_DIR)/$(name).lef)
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_SDC := constraints/func.sdc
 SDC_FILES        := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+MARGIN_SDC       := constraints/margins.sdc
 
 # Port budgets come from the sign-off command's sdc.tcl, which lies in the
 # folder above the command's own bin folder.
@@ -113,7 +114,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAMP) $(B)/stamps/place.stamp \
-	  --inputs $(B)/stamps/pdn.stamp flow/setup.tcl flow/read_registers.tcl flow/guides.tcl flow/place.tcl $(SDC_FILES) \
+	  --inputs $(B)/stamps/pdn.stamp flow/setup.tcl flow/read_registers.tcl flow/guides.tcl flow/place.tcl $(SDC_FILES) $(MARGIN_SDC) \
 	  --settings $(STAGE_SETTINGS) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/4_place.log flow/place.tcl
 	@$(STAMP) $(B)/stamps/timing.stamp \
@@ -151,13 +152,13 @@ stitch: place
 
 cts: stitch
 	@$(STAMP) $(B)/stamps/cts.stamp \
-	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl flow/cts_base.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
+	  --inputs $(B)/stamps/stitch.stamp flow/setup.tcl flow/cts.tcl flow/cts_base.tcl $(SDC_FILES) $(MARGIN_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
 	  --settings $(CORNER_SETTINGS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/6_cts.log flow/cts.tcl
 
 route: cts
 	@$(STAMP) $(B)/stamps/route.stamp \
-	  --inputs $(B)/stamps/cts.stamp flow/setup.tcl flow/route.tcl $(SDC_FILES) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
+	  --inputs $(B)/stamps/cts.stamp flow/setup.tcl flow/route.tcl $(SDC_FILES) $(MARGIN_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
 	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_route.log flow/route.tcl
 
@@ -538,7 +539,7 @@ UTILIZATION_PLAN  ?= $(LAYOUT_DIR)/floorplan_plan.tcl
 UTILIZATION_LEFS  ?= $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 UTILIZATION_RANGE ?= 0 100
 
-.PHONY: xcheck scan-shift scan-netlist skew utilization test-checks
+.PHONY: xcheck scan-shift scan-netlist skew utilization test-checks test-stage-inputs
 
 xcheck:
 	python3 scripts/run_simulation.py --sources $(XCHECK_SOURCES) --file-list $(XCHECK_DIR)/files.f \
@@ -573,6 +574,12 @@ utilization:
 
 test-checks:
 	python3 -m unittest discover -s tests -p 'test_own_checks.py'
+
+# Every file that a stage's scripts read is one of its stamp's inputs.
+test-stage-inputs:
+	python3 scripts/check_stage_inputs.py
+	python3 scripts/check_stage_inputs.py --target lp-layout
+	python3 -m unittest discover -s tests -p 'test_stage_inputs.py'
 
 # ----------------------------------------------------------------------------
 # Partial-sum pipeline unit bench

@@ -43,6 +43,7 @@ step docs make -s docs
 step floorplan-check-test make -s test-floorplan-check
 step route-check-test make -s test-route-check
 step own-checks-test make -s test-checks
+step stage-inputs-test make -s test-stage-inputs
 step eco-changes-test make -s test-eco-changes
 step eco-patch-test make -s test-eco-patch
 step frozen-except-test make -s test-frozen-except
