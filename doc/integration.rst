@@ -347,7 +347,11 @@ input change before the block's mean clock arrival.
 ``rst_core_n`` resets the core logic and ``rst_reg_n`` the clk_reg logic,
 and each domain can be reset alone. Both are active low, assert
 asynchronously and are released through a two-flop synchronizer in their
-own domain, so the clock must run for the release. The core logic leaves
+own domain, so the clock must run for the release. An assertion sets the
+domain's outputs to their reset values at once (interface specification,
+Table 8). Each reset pin is therefore asserted in step with its own clock, or
+the chip ignores that domain's outputs of the block from the assertion until
+the domain leaves reset. The core logic leaves
 reset at the third rising edge of clk_core after ``rst_core_n`` rises, and
 the clk_reg logic at the third rising edge of clk_reg after ``rst_reg_n``
 rises. ``test_mode`` bypasses the synchronizers, which is why it must be 0

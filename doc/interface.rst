@@ -164,9 +164,9 @@ as follows:
 * If GAIN_CTRL.auto is 0, the code takes GAIN_CTRL.manual.
 
 ``fe_gain_strobe`` is 1 for exactly one cycle at each block end, within 8
-cycles of the edge that takes the last sample of the block, and ``fe_gain``
-shows the new code from that cycle on. ``fe_gain`` changes at no other time.
-The strobe comes also when the code is unchanged.
+cycles of the edge at which ``fe_valid`` is 1 at the pin for the block's last
+sample, and ``fe_gain`` shows the new code from that cycle on. ``fe_gain``
+changes at no other time. The strobe comes also when the code is unchanged.
 
 3 Time marks
 ============
@@ -185,7 +185,9 @@ Each mark joins a queue of four pending marks and updates TM_LAST_LO and
 TM_LAST_HI. The merge takes the oldest pending mark ahead of all other
 records, which gives one record of kind 8 (section 4). The merge takes at
 least one record every four cycles, so a burst of up to four marks at any
-spacing is recorded. A mark that finds four marks pending is lost and leaves
+spacing is recorded. Marks faster than one every four cycles keep channel
+records waiting, and a group that then cannot drain its dumps skips blocks
+(section 9). A mark that finds four marks pending is lost and leaves
 TM_LAST unchanged (section 9). The time-mark sequence number counts the
 records made from marks since the core reset, the first being 0.
 
@@ -298,11 +300,14 @@ port are 0 when it is idle. Table 5 gives the order of events at the pins.
      - may raise ``reg_req`` for the next access
      -
 
-A request that is withdrawn before ``reg_ack`` rises is still performed. The
-value of ``reg_rdata`` during a write's acknowledge is not specified. Writes
-are idempotent, so an access that is performed twice has the effect of one.
-Outside a reset an access completes within 2 us, of which up to 0.88 us can be
-the wait for a swap window of 91 cycles (section 9).
+A request that is withdrawn before ``reg_ack`` rises is still performed and
+acknowledged, and the host raises its next request only after that
+``reg_ack`` has risen and fallen. The value of ``reg_rdata`` during a write's
+acknowledge is not specified. Writes are idempotent, so an access that is
+performed twice has the effect of one. Outside a reset ``reg_ack`` rises
+within 2 us of ``reg_req``, of which up to 0.88 us can be the wait for a swap
+window of 91 cycles (section 9). clk_reg may stop while ``reg_req`` and
+``reg_ack`` are 0.
 
 6 Registers
 ===========
@@ -310,7 +315,8 @@ the wait for a swap window of 91 cycles (section 9).
 Registers are 32-bit words at 16-bit word addresses. Table 6 gives the map
 with all fields and their reset values. Reset values apply at a core reset.
 Unlisted addresses and bits read 0 and ignore writes. No read has a side
-effect, and sticky status bits are cleared by writing 1. The counters are 16
+effect. Sticky status bits are cleared by writing 1, and an event in the cycle
+of the clearing write leaves the bit set. The counters are 16
 bits, saturate at 0xFFFF and are cleared by the core reset only. ``g`` stands
 for A or B, and GCH for the channels of a group (28 at 14 engines).
 
@@ -600,7 +606,9 @@ state.
    * - 1
      - param
      - 31:0
-     - code frequency f_k, code phase step per sample, unsigned
+     - code frequency f_k, code phase step per sample, unsigned. In epoch
+       mode a C/A channel's f_k stays below 2^32 x 1,022/1,023, so that a
+       pass holds at most one code epoch.
    * - 2
      - param
      - 10:0
@@ -638,7 +646,7 @@ state.
    * - 5
      - state
      - 10:0
-     - G1
+     - G1. For C/A, firmware writes bit 10 of G1 and G2 as 0.
    * -
      -
      - 21:11
@@ -671,13 +679,14 @@ channel's next swap-in the engine takes its state words from the slot instead
 of the store, and pending clears. Words 4 to 7 in the store take the
 loaded state at the channel's next write-back. A command for a channel number
 of GCH or more is refused and flagged like a command during a pending load.
-The store words above the load slot have no function.
+The store words above the load slot have no function and read back as
+written.
 
 The read slot gives a consistent copy of a channel's state. A write of
 go = 1 with a channel number to READ_CMD_g clears done. At that channel's
 next write-back the four state words and the group's block number are copied
 into READ_SLOT_g0 to g3 and READ_SLOT_g_BLOCK, and done sets. The copy holds
-until the next command. The block number counts the blocks that the group
+until done sets again. The block number counts the blocks that the group
 has processed since the core reset, modulo 2^16. It is the number of the
 block at whose end the copied state stands, the first block being 1. A
 command for a channel number of GCH or more never completes.
@@ -714,14 +723,17 @@ each reset does.
        ``fe_gain_strobe`` = 0
      - unaffected
    * - Result stream
-     - ``res_valid`` = 0
+     - ``res_valid`` = 0, ``res_data`` = 0
      - unaffected
    * - Register port
-     - ``reg_ack`` is not raised while the core is in reset. A request in
-       flight or raised during the reset completes after the core leaves
-       reset, and one in flight may be performed a second time.
-     - ``reg_ack`` = 0, and the request in flight is dropped, performed or
-       not. A request is taken again only once the core side is idle.
+     - ``reg_ack`` is not raised while the core is in reset. A ``reg_ack``
+       already at 1 stays 1 until ``reg_req`` falls. A request in flight or
+       raised during the reset completes after the core leaves reset, and one
+       in flight may be performed a second time. A read returns the value
+       read after the reset.
+     - ``reg_ack`` = 0, ``reg_rdata`` = 0, and the request in flight is
+       dropped, performed or not. A request is taken again only once the
+       core side is idle.
 
 After a core reset firmware must write all eight words of each channel it
 uses (section 7) before enabling the channel. An access raised in the first clk_reg cycle
@@ -781,7 +793,8 @@ resource, or a resource reaches its limit.
        back-to-back dumps of one channel (the epoch dump and then the pass
        dump) against the model, which is the case where the bypass would
        matter. The bypass path itself is not exercised.
-   * - Record arriving at a full result buffer (256 records)
+   * - Record arriving at a full result buffer (256 records, the one on
+       ``res_data`` included)
      - The record is dropped, DROPPED.records counts it and STATUS.drop sets.
        The records of that channel then have a gap. The pipelines themselves
        never drop.
@@ -790,7 +803,8 @@ resource, or a resource reaches its limit.
        counts it. The channels of the group do not advance for that block. The
        capture unit may then write into the buffer that the busy group is
        reading, so the dumps of that block, and the records of integrations
-       that include it, are not defined.
+       that include it, and the dot and cross records of the integration
+       after them, are not defined.
    * - Two rising edges of ``tm_strobe``
      - Up to four marks at any spacing are all recorded, in order. A mark
        that comes while four are pending is lost, DROPPED.marks counts it,
@@ -843,9 +857,7 @@ as the base revision.
 
 STATUS.blank sets at each sample taken with ``fe_blank`` at 0 that the
 hold-off blanks. Samples taken with ``fe_blank`` at 1 do not set it, so it
-never sets with H = 0. Like the other STATUS bits it is cleared by writing 1,
-a write of 0 leaves it unchanged, and a read has no side effect. A sample
-blanked by the hold-off in the cycle of the clearing write leaves it set.
+never sets with H = 0. It is sticky like the other STATUS bits (section 6).
 
 Table 10 shows the samples of an example with H = 2. The count is the value
 before the sample.

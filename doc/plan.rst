@@ -57,7 +57,8 @@ Ilminster-CORR interface specification.
 ----------------------
 
 A sample is taken at each clk_core edge at which the registered ``fe_valid``
-is 1 while CONTROL.run is 1. A blanked sample is stored as I = 0, Q = 0 and
+is 1 while CONTROL.run is 1, which is the edge after the one at which
+``fe_valid`` is 1 at the pin. A blanked sample is stored as I = 0, Q = 0 and
 still counts as a sample. Sample s of a block (0 to 1023) is packed as the
 byte {Q[3:0], I[3:0]} into byte lane s mod 4 (lane 0 is bits 7:0) of word
 s/4, rounded down. A word is written when its fourth sample arrives, at the same address
@@ -86,9 +87,9 @@ product shift s (interface specification, section 7).
 
 The Gold-code generators follow Table 1. Register bit 0 is stage 1, and a
 shift moves each bit one stage up and puts the feedback into bit 0. For C/A
-only bits 9:0 are used and bit 10 stays 0. G1_LAST is the G1 state after
-length - 1 shifts from the initial state of G1. A chip bit of 0 has the value
-+1 and a chip bit of 1 the value -1.
+only bits 9:0 are used, and firmware writes bit 10 of G1 and G2 as 0. G1_LAST
+is the G1 state after length - 1 shifts from the initial state of G1. A chip
+bit of 0 has the value +1 and a chip bit of 1 the value -1.
 
 .. list-table:: Table 1. Code generators
    :header-rows: 1
@@ -263,10 +264,10 @@ The records of one integration leave the pipeline in kind order 0 to 7. A
 pipeline stalls its dump intake when its eight-entry record queue is full and
 never drops a record. Up to four time marks wait in the capture unit. The merge
 takes the oldest pending mark first and otherwise alternates between groups A
-and B. The result buffer holds 256 records, two words each, and drops a record
-that arrives when it is full. Records leave on the result stream in buffer
-order. Record formats and the dropping rules are given in the interface
-specification, section 4.
+and B. The result buffer holds 256 records of two words each, the one on
+``res_data`` included, and drops a record that arrives when it is full.
+Records leave on the result stream in buffer order. Record formats and the
+dropping rules are given in the interface specification, section 4.
 
 2.6 Saturating partial sums
 ---------------------------
