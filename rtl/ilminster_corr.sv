@@ -45,6 +45,7 @@ module ilminster_corr #(
 
   logic core_rst_n;
   logic reg_rst_n;
+  logic core_reg_rst_n;
 
   reset_sync u_core_reset (
     .clk       (clk_core),
@@ -58,6 +59,15 @@ module ilminster_corr #(
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),
     .rst_out_n (reg_rst_n)
+  );
+
+  // The core reset is also released on clk_reg, so that the register port's
+  // clk_reg side sees it at once and not through its synchronizers.
+  reset_sync u_core_reg_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reg_rst_n)
   );
 
   // Chains are stitched in layout.
@@ -93,6 +103,7 @@ module ilminster_corr #(
   ) u_reg_port (
     .clk_reg            (clk_reg),
     .reg_rst_n          (reg_rst_n),
+    .core_reg_rst_n     (core_reg_rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),

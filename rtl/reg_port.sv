@@ -7,6 +7,7 @@ module reg_port #(
 ) (
   input  logic                   clk_reg,
   input  logic                   reg_rst_n,
+  input  logic                   core_reg_rst_n,
   input  logic                   reg_req,
   input  logic                   reg_we,
   input  logic [15:0]            reg_addr,
@@ -79,6 +80,7 @@ module reg_port #(
     .hold_wdata (hold_wdata),
     .ack_level  (ack_level),
     .core_alive (core_alive),
+    .core_rst_n (core_reg_rst_n),
     .read_hold  (read_hold)
   );
 

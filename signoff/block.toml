@@ -164,6 +164,13 @@ reason = "asynchronous core reset pin, released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reg_reset.stage1", "u_core_reg_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, released on clk_reg through a second synchronizer that clears the register port's clk_reg synchronizers"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_reg_n"]
 to     = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
 modes  = ["func"]
