@@ -65,6 +65,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=reset_ack +seed=11",
       "+test=reset_core +seed=2",
       "+test=reset_reg +seed=3",
       "+test=blank_gain +seed=4",

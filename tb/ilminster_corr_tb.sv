@@ -1318,6 +1318,52 @@ module ilminster_corr_tb;
     reg_expect(REG_ID, id_value, "ID after the shift-mode resets");
   endtask
 
+  logic ack_in_core_reset;
+
+  always @(posedge reg_ack) begin
+    if (core_in_reset) begin
+      ack_in_core_reset = 1'b1;
+    end
+  end
+
+  // The core reset falls 80 to 118 ns after reg_req rises, while the core's acknowledge of the
+  // write may still be on its way to clk_reg. The reset clears GAIN_CTRL, so the write must be
+  // performed again after it before reg_ack rises.
+  task automatic test_reset_ack();
+    logic [31:0] value;
+    logic [31:0] data;
+    int          result;
+    int          trials;
+    int          failed;
+
+    bring_up();
+    trials = 0;
+    failed = 0;
+    for (int offset = 80; offset <= 118; offset += 2) begin
+      value             = {2'b00, 6'(trials + 1), 12'(offset), 12'hA5C};
+      ack_in_core_reset = 1'b0;
+      u_host.raise_late(1'b1, REG_GAIN_CTRL, value, 1.0);
+      fork
+        begin
+          #(offset) rst_core_n = 1'b0;
+          idle_core(10);
+          #2.9 rst_core_n = 1'b1;
+        end
+        u_host.finish(REQUEST_LIMIT, data, result);
+      join
+      wait (!core_in_reset);
+      reg_read(REG_GAIN_CTRL, data);
+
+      trials++;
+      if (ack_in_core_reset || result != u_host.DONE || data !== value) begin
+        failed++;
+        fail($sformatf("core reset %0d ns after a write of GAIN_CTRL: reg_ack in reset %b, result %0d, read %08h, expected %08h",
+                       offset, ack_in_core_reset, result, data, value));
+      end
+    end
+    $display("reset_ack: %0d of %0d core resets across a write failed", failed, trials);
+  endtask
+
   task automatic clk_reg_reset(input int cycles);
     rst_reg_n = 1'b0;
     u_host.drop();
@@ -1932,6 +1978,7 @@ module ilminster_corr_tb;
     $display("test %s, seed %0d, clk_core period %.3f ns", test, seed, core_period_ns);
     case (test)
       "workload":     test_workload();
+      "reset_ack":    test_reset_ack();
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
       "blank_gain":   test_blank_gain();

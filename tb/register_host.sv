@@ -40,6 +40,18 @@ module register_host (
     wdata <= data;
   endtask
 
+  // The request changes away from the edge, so that a run can time other
+  // inputs from it with no race against the clock.
+  task automatic raise_late(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            input realtime delay);
+    @(posedge clk);
+    #(delay);
+    req   <= 1'b1;
+    we    <= write;
+    addr  <= address;
+    wdata <= data;
+  endtask
+
   // Any clk_reg reset drops the request, and the caller decides what that means.
   task automatic finish(input int limit, output logic [31:0] data, output int result);
     int waited;
