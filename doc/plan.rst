@@ -226,10 +226,10 @@ the epoch dump before the pass dump. Each dump is processed in three steps:
    (rI, rQ), otherwise (rI, rQ) is added to it. The base revision wraps the
    sum around in 32 bits, and the eco1 revision clamps it (section 2.6).
 2. An epoch dump always ends the integration. A pass dump ends it in block
-   mode when nb + 1 equals L, and never in epoch mode. At the end the pipeline
-   emits eight records from the five final sums and the previous prompt,
-   stores the new prompt, and sets pv to 1, ic to ic + 1 mod 64 and nb to 0.
-   Otherwise nb counts up, saturating at 31.
+   mode when nb + 1 is L or more, and never in epoch mode. At the end the
+   pipeline emits eight records from the five final sums and the previous
+   prompt, stores the new prompt, and sets pv to 1, ic to ic + 1 mod 64 and
+   nb to 0. Otherwise nb counts up, saturating at 31.
 3. After a pass dump only, θ advances by bits 31:16 of the end phase, mod 2^16.
 
 In epoch mode the epoch dump closes an integration and the following pass dump

@@ -420,7 +420,7 @@ class PartialSum:
         elif dump.epoch_mode:
             ends = False
         else:
-            ends = self.dumps_added + 1 == dump.length
+            ends = self.dumps_added + 1 >= dump.length
 
         records = []
         if ends:

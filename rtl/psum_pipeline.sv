@@ -166,7 +166,7 @@ module psum_pipeline #(
 
   // An integration end waits until the records of the last one have left.
   assign integration_end = dump_epoch
-                         | (~dump_epoch_mode & ({1'b0, dump_blocks} + 6'd1 == {1'b0, dump_length}));
+                         | (~dump_epoch_mode & ({1'b0, dump_blocks} + 6'd1 >= {1'b0, dump_length}));
   assign commit_ready    = ~integration_end | (~product_busy & (reserved == 4'd0));
 
   // --------------------------------------------------------------------------

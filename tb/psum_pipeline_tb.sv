@@ -265,7 +265,7 @@ module psum_pipeline_tb;
       expected.push_back(item);
     end
 
-    ends = epoch || (!epoch_mode && blocks[channel] + 1 == length);
+    ends = epoch || (!epoch_mode && blocks[channel] + 1 >= length);
     if (ends) begin
       item            = '0;
       item.address    = {5'(channel), 3'(item_word(PROMPT_WORD))};
