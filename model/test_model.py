@@ -444,6 +444,43 @@ class PartialSumTests(unittest.TestCase):
         self.assertEqual(len(records), 8)
         self.assertEqual(partial.dumps_added, 0)
 
+    def test_lowered_length_ends_the_open_integration(self):
+        # (dumps taken, epoch mode, length before, length field after, length taken)
+        cases = ((5, 0, 10, 3, 3), (40, 1, 1, 2, 2), (5, 0, 12, 1, 1), (5, 0, 10, 0, 1))
+        unit = 4 * 2047
+        for taken, epoch_mode, before, length_field, length in cases:
+            with self.subTest(taken=taken, before=before, after=length_field):
+                partial = PartialSum()
+                dump = make_dump([(1, 0)] * 5, epoch_mode=epoch_mode, length=before)
+                for _ in range(taken):
+                    self.assertEqual(partial.take(dump, 0), [])
+                self.assertEqual(partial.dumps_added, min(taken, 31))
+
+                # The first dump at the new length closes the open integration with its sums.
+                length_taken = ChannelParams(length_field=length_field).length
+                self.assertEqual(length_taken, length)
+                lowered = make_dump([(1, 0)] * 5, length=length_taken)
+                records = partial.take(lowered, 0)
+                self.assertEqual(len(records), 8)
+                fields = [record_fields(record) for record in records]
+                self.assertEqual([field["count"] for field in fields], [0] * 8)
+                self.assertEqual(fields[0]["payload"], ((taken + 1) * unit) ** 2)
+
+                # Later integrations have the new length.
+                for count in (1, 2):
+                    for _ in range(length - 1):
+                        self.assertEqual(partial.take(lowered, 0), [])
+                    fields = [record_fields(record) for record in partial.take(lowered, 0)]
+                    self.assertEqual([field["count"] for field in fields], [count] * 8)
+                    self.assertEqual(fields[0]["payload"], (length * unit) ** 2)
+
+    def test_length_above_19_is_taken_as_19(self):
+        partial = PartialSum()
+        dump = make_dump([(1, 0)] * 5, length=ChannelParams(length_field=27).length)
+        for _ in range(18):
+            self.assertEqual(partial.take(dump, 0), [])
+        self.assertEqual(len(partial.take(dump, 0)), 8)
+
     def test_phase_advance_rotates_next_dump(self):
         partial = PartialSum()
         partial.take(make_dump([(1, 0)] * 5, end_phase=0x40000000), 0)
