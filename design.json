@@ -73,7 +73,8 @@
       "+test=overflow +seed=6",
       "+test=epoch +seed=7",
       "+test=load_slot +seed=8",
-      "+test=bypass_code0 +seed=9"
+      "+test=bypass_code0 +seed=9",
+      "+test=lower_length +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

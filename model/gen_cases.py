@@ -552,6 +552,55 @@ def case_load(seed):
                 loads={load_block: loads})
 
 
+def case_lower_length(seed):
+    rng = random.Random(seed)
+    satellites = sky(rng, [("GPS", 7, -1800.0, 0.9), ("B1I", 9, 2200.0, 0.8)])
+    gps7, b1i9 = satellites
+
+    # A code of 40 blocks whose epoch comes long after the case ends
+    slow = paced_satellite("GPS", 1, 40, 30 * BLOCK_SAMPLES, amplitude_units(0.8),
+                           rng.getrandbits(32), 400.0)
+    model = Correlator()
+    group_b = model.group_channels
+    specs = [
+        ChannelSpec(0, gps7, spacing=4, length=10, shift=7),
+        ChannelSpec(1, slow, spacing=4, shift=7, epoch_mode=1),
+        ChannelSpec(group_b, b1i9, spacing=3, length=12, shift=7),
+    ]
+    lowered = [replace(specs[0], length=3), replace(specs[1], length=2, epoch_mode=0),
+               replace(specs[2], length=1)]
+    blocks = 8
+    lower_block = 4
+    count = blocks * BLOCK_SAMPLES + TAIL_SAMPLES
+    samples = make_samples(satellites + [slow], count, rng, noise_lsb=2.0)
+    setup = setup_writes(model, specs, gain_ctrl_word(False, manual=32))
+    writes = []
+    for spec in lowered:
+        group, group_channel = divmod(spec.channel, model.group_channels)
+        writes.append((model.context_address(group, group_channel, 3), spec.params().to_words()[3]))
+
+    # Each open integration closes at the first dump after the change, then runs at its new length.
+    model = run_case(setup, samples, {lower_block: writes})
+    for spec in lowered:
+        closings = 1 + (blocks - lower_block - 1) // spec.length
+        counts = [record_fields(record)["count"] for record in model.records[spec.channel]]
+        if counts != [n for n in range(closings) for _ in range(8)]:
+            raise SystemExit(f"lower_length case: channel {spec.channel} gives integrations {counts}")
+    if any(run_case(setup, samples).records[spec.channel] for spec in specs):
+        raise SystemExit("lower_length case: a channel closes an integration before the change")
+
+    notes = {
+        "description": f"integration lengths lowered in open integrations of {lower_block} "
+                       "dumps: channel 0 from 10 to 3, channel 1 from epoch mode to block mode "
+                       f"with 2, channel {group_b} from 12 to 1",
+        "load_block": str(lower_block),
+        "load_rule": "write load.hex (word 3 of each channel) after the processing of block "
+                     f"{lower_block - 1} has ended and before block {lower_block} is complete",
+    }
+    return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes,
+                loads={lower_block: writes})
+
+
 def case_reset(seed):
     base = case_workload(seed)
     keep = (0, 4, 10, 17, 28, 34, 43, 55)
@@ -612,6 +661,7 @@ CASES = {
     "epoch": (case_epoch, 23),
     "blank_gain": (case_blank_gain, 37),
     "load": (case_load, 41),
+    "lower_length": (case_lower_length, 43),
     "reset": (case_reset, 11),
     "bypass": (case_bypass, 53),
 }

@@ -26,7 +26,7 @@ from gnss_codes import (B1I, B1I_G2_TAPS, CA, G1_INIT, G1_LAST, GPS_G2_DELAY,
                         shift_g2, start_from_outputs, tapped_g2_outputs)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "reset", "bypass")
+CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass")
 
 
 # ----------------------------------------------------------------------------
@@ -799,6 +799,7 @@ class CaseFileTests(unittest.TestCase):
                               "gain.hex", "hist.hex"):
                 self.case_path(name, file_name)
         self.case_path("load", "load.hex")
+        self.case_path("lower_length", "load.hex")
         self.case_path("blank_gain", "gain_ctrl.hex")
 
     def test_expected_records_follow_from_the_files(self):
@@ -860,6 +861,9 @@ class CaseFileTests(unittest.TestCase):
         self.assertEqual(before, [record for record in without_load
                                   if record_fields(record)["count"] < block
                                   and record_fields(record)["channel"] == 1])
+
+    def test_lower_length_case_closes_only_after_the_change(self):
+        self.assertEqual(self.rerun("lower_length", with_loads=False).expected_records(), [])
 
     def epoch_case_epochs(self):
         """Epoch samples of every enabled epoch-mode channel of the epoch case."""

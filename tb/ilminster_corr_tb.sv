@@ -1923,6 +1923,65 @@ module ilminster_corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: integration length lowered in an open integration
+  // --------------------------------------------------------------------------
+
+  // Block of the lower_length case at whose swap-ins the new lengths take effect
+  localparam int LOWER_BLOCK = 4;
+
+  task automatic test_lower_length();
+    int closings;
+
+    bring_up();
+    load_case("lower_length");
+    load_load_file();
+    apply_setup();
+    if (!run_on) begin
+      start_run();
+    end
+    board_on   = 1'b1;
+    ready_mode = READY_RANDOM;
+
+    // Open integrations of four dumps, which no channel's length closes
+    feed_blocks(0, LOWER_BLOCK, PACE_NOMINAL);
+    idle_core(BLOCK_LIMIT + 500);
+    if (received_total != 0) begin
+      fail($sformatf("lower_length: %0d records before the lengths were lowered", received_total));
+    end
+
+    // Word 3 of each channel, as firmware writes it between blocks
+    for (int n = 0; n < load_total; n++) begin
+      reg_write(loads[n][47:32], loads[n][31:0]);
+    end
+
+    // The first dump at the new length closes each open integration, since nb + 1 is already L or more
+    feed_blocks(LOWER_BLOCK, 1, PACE_NOMINAL);
+    idle_core(BLOCK_LIMIT + 500);
+    for (int channel = 0; channel < channels; channel++) begin
+      if (want[channel] != 0 && got[channel] != RECORD_KINDS) begin
+        fail($sformatf("channel %0d: %0d records from the first dump at length %0d, expected %0d", channel,
+                       got[channel], channel_length(channel), RECORD_KINDS));
+      end
+    end
+
+    // Then integrations of the new length, with exact records and integration counters
+    feed_blocks(LOWER_BLOCK + 1, block_total - LOWER_BLOCK - 1, PACE_NOMINAL);
+    ready_mode = READY_HIGH;
+    finish_records("lower_length");
+    for (int channel = 0; channel < channels; channel++) begin
+      if (want[channel] == 0) begin
+        continue;
+      end
+      closings = channel_length(channel) == 0 ? 0 : 1 + (block_total - LOWER_BLOCK - 1) / channel_length(channel);
+      if (want[channel] != RECORD_KINDS * closings) begin
+        fail($sformatf("case %s: channel %0d has %0d records, %0d integrations at length %0d give %0d", case_name,
+                       channel, want[channel], closings, channel_length(channel), RECORD_KINDS * closings));
+      end
+    end
+    final_counters("lower_length at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
 
@@ -1987,6 +2046,7 @@ module ilminster_corr_tb;
       "epoch":        test_epoch();
       "load_slot":    test_load_slot();
       "bypass_code0": test_bypass_code0();
+      "lower_length": test_lower_length();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();
