@@ -1,19 +1,19 @@
 diff --git a/design.json b/design.json
-index bbfa019..837a52c 100644
+index fc17a5b..76fc05e 100644
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
-       "+test=overflow +seed=6",
+@@ -73,7 +73,8 @@
        "+test=epoch +seed=7",
        "+test=load_slot +seed=8",
--      "+test=bypass_code0 +seed=9"
-+      "+test=bypass_code0 +seed=9",
+       "+test=bypass_code0 +seed=9",
+-      "+test=lower_length +seed=11"
++      "+test=lower_length +seed=11",
 +      "+test=saturate +seed=10"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index adc4cbf..70bcae2 100755
+index ffc68c0..731d591 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,9 +13,10 @@ from pathlib import Path
@@ -38,7 +38,7 @@ index adc4cbf..70bcae2 100755
  FAST_CODE = 0xFFFFFFFF
  
  # One LSB of a front-end sample in the integer arithmetic of the signal sum
-@@ -607,6 +609,61 @@ def case_bypass(seed):
+@@ -656,6 +658,61 @@ def case_bypass(seed):
      return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
  
  
@@ -100,15 +100,15 @@ index adc4cbf..70bcae2 100755
  CASES = {
      "workload": (case_workload, 11),
      "epoch": (case_epoch, 23),
-@@ -614,6 +671,7 @@ CASES = {
-     "load": (case_load, 41),
+@@ -664,6 +721,7 @@ CASES = {
+     "lower_length": (case_lower_length, 43),
      "reset": (case_reset, 11),
      "bypass": (case_bypass, 53),
 +    "saturate": (case_saturate, 59),
  }
  
  
-@@ -626,15 +684,18 @@ def write_case(name, case, out_dir):
+@@ -676,15 +734,18 @@ def write_case(name, case, out_dir):
      limit = 2 * Correlator().group_channels
      if len(set(channels)) != len(channels) or not all(0 <= channel < limit for channel in channels):
          raise SystemExit(f"{name}: channels {channels} are not distinct channels below {limit}")
@@ -130,7 +130,7 @@ index adc4cbf..70bcae2 100755
      if model.blocks != case["blocks"]:
          raise SystemExit(f"{name}: {model.blocks} blocks run, {case['blocks']} planned")
      records = model.expected_records()
-@@ -657,6 +718,7 @@ def write_case(name, case, out_dir):
+@@ -707,6 +768,7 @@ def write_case(name, case, out_dir):
          f"case={name}",
          "generated_by=model/gen_cases.py; every file in this folder is generated, do not edit by hand",
          f"seed={case['seed']}",
@@ -139,19 +139,19 @@ index adc4cbf..70bcae2 100755
          f"samples={len(case['samples'])}",
          f"records={len(records)}",
 diff --git a/model/test_model.py b/model/test_model.py
-index 52dc22d..1f1f6ee 100644
+index a030001..b2e3fba 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -26,7 +26,7 @@ from gnss_codes import (B1I, B1I_G2_TAPS, CA, G1_INIT, G1_LAST, GPS_G2_DELAY,
                          shift_g2, start_from_outputs, tapped_g2_outputs)
  
  CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
--CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "reset", "bypass")
-+CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "reset", "bypass", "saturate")
+-CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass")
++CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass", "saturate")
  
  
  # ----------------------------------------------------------------------------
-@@ -632,7 +632,7 @@ class CaseFileTests(unittest.TestCase):
+@@ -773,7 +773,7 @@ class CaseFileTests(unittest.TestCase):
          self.assertTrue(path.is_file(), f"missing {path}")
          return path
  
@@ -160,7 +160,7 @@ index 52dc22d..1f1f6ee 100644
          setup = read_pairs(self.case_path(name, "setup.hex"))
          samples = read_samples(self.case_path(name, "samples.hex"))
          loads = {}
-@@ -643,7 +643,8 @@ class CaseFileTests(unittest.TestCase):
+@@ -784,7 +784,8 @@ class CaseFileTests(unittest.TestCase):
          if (CASES_DIR / name / "gain_ctrl.hex").is_file():
              pairs = read_pairs(CASES_DIR / name / "gain_ctrl.hex")
              gain_writes = {block: [pair] for block, pair in enumerate(pairs)}
@@ -170,7 +170,7 @@ index 52dc22d..1f1f6ee 100644
  
      def case_notes(self, name):
          notes = {}
-@@ -673,9 +674,10 @@ class CaseFileTests(unittest.TestCase):
+@@ -815,9 +816,10 @@ class CaseFileTests(unittest.TestCase):
                           self.case_path(name, "gain.hex").read_text().split()]
                  self.assertEqual(gains, model.gains + [0xFF])
  
@@ -184,7 +184,7 @@ index 52dc22d..1f1f6ee 100644
  
      def test_setup_order(self):
          for name in CASE_NAMES:
-@@ -693,7 +695,7 @@ class CaseFileTests(unittest.TestCase):
+@@ -835,7 +837,7 @@ class CaseFileTests(unittest.TestCase):
                  notes = self.case_notes(name)
                  samples = read_samples(self.case_path(name, "samples.hex"))
                  self.assertEqual(len(samples), int(notes["blocks"]) * BLOCK_SAMPLES + 200)
@@ -193,7 +193,7 @@ index 52dc22d..1f1f6ee 100644
  
      def test_channels_are_valid(self):
          channels = 2 * Correlator().group_channels
-@@ -796,6 +798,13 @@ class CaseFileTests(unittest.TestCase):
+@@ -941,6 +943,13 @@ class CaseFileTests(unittest.TestCase):
          self.assertTrue(held_low)
          self.assertTrue(held_high)
  
@@ -208,10 +208,10 @@ index 52dc22d..1f1f6ee 100644
          with tempfile.TemporaryDirectory() as folder:
              with contextlib.redirect_stdout(io.StringIO()):
 diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
-index bb85c3c..a9eba16 100644
+index e7df265..71304d8 100644
 --- a/tb/ilminster_corr_tb.sv
 +++ b/tb/ilminster_corr_tb.sv
-@@ -258,6 +258,7 @@ module ilminster_corr_tb;
+@@ -259,6 +259,7 @@ module ilminster_corr_tb;
    // --------------------------------------------------------------------------
  
    string       case_name;
@@ -219,7 +219,7 @@ index bb85c3c..a9eba16 100644
    logic [11:0] samples  [MAX_SAMPLES];
    logic [47:0] pairs    [MAX_PAIRS];
    logic [63:0] expected [MAX_RECORDS];
-@@ -278,7 +279,7 @@ module ilminster_corr_tb;
+@@ -279,7 +280,7 @@ module ilminster_corr_tb;
      int    channel;
  
      case_name = name;
@@ -228,7 +228,7 @@ index bb85c3c..a9eba16 100644
      foreach (samples[n])  samples[n]  = 12'hFFF;
      foreach (pairs[n])    pairs[n]    = '1;
      foreach (expected[n]) expected[n] = '1;
-@@ -330,7 +331,7 @@ module ilminster_corr_tb;
+@@ -331,7 +332,7 @@ module ilminster_corr_tb;
    task automatic load_gain_files();
      string folder;
  
@@ -237,7 +237,7 @@ index bb85c3c..a9eba16 100644
      foreach (gains[n]) gains[n] = 8'hFF;
      foreach (hists[n]) hists[n] = '1;
      $readmemh({folder, "gain.hex"}, gains);
-@@ -1240,7 +1241,7 @@ module ilminster_corr_tb;
+@@ -1432,7 +1433,7 @@ module ilminster_corr_tb;
      int total;
  
      foreach (gain_writes[n]) gain_writes[n] = '1;
@@ -246,7 +246,7 @@ index bb85c3c..a9eba16 100644
      total = 0;
      while (total < MAX_BLOCKS && gain_writes[total] != '1) begin
        total++;
-@@ -1537,7 +1538,7 @@ module ilminster_corr_tb;
+@@ -1730,7 +1731,7 @@ module ilminster_corr_tb;
  
    task automatic load_load_file();
      foreach (loads[n]) loads[n] = '1;
@@ -255,8 +255,8 @@ index bb85c3c..a9eba16 100644
      load_total = 0;
      while (load_total < MAX_PAIRS && loads[load_total] != '1) begin
        load_total++;
-@@ -1683,6 +1684,18 @@ module ilminster_corr_tb;
-     final_counters("load_slot at the end");
+@@ -1935,6 +1936,18 @@ module ilminster_corr_tb;
+     final_counters("lower_length at the end");
    endtask
  
 +  // --------------------------------------------------------------------------
@@ -274,7 +274,7 @@ index bb85c3c..a9eba16 100644
    // --------------------------------------------------------------------------
    // Test selection
    // --------------------------------------------------------------------------
-@@ -1697,6 +1710,8 @@ module ilminster_corr_tb;
+@@ -1949,6 +1962,8 @@ module ilminster_corr_tb;
      watchdog_cycles   = 120_000;
      seed              = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -283,10 +283,10 @@ index bb85c3c..a9eba16 100644
      random_state      = 32'h1234_5678 ^ 32'(seed);
      rst_core_n        = 1'b0;
      rst_reg_n         = 1'b0;
-@@ -1746,6 +1761,7 @@ module ilminster_corr_tb;
-       "epoch":        test_epoch();
+@@ -2000,6 +2015,7 @@ module ilminster_corr_tb;
        "load_slot":    test_load_slot();
        "bypass_code0": test_bypass_code0();
+       "lower_length": test_lower_length();
 +      "saturate":     test_saturate();
        default:        fail($sformatf("unknown test %s", test));
      endcase
