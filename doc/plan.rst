@@ -186,9 +186,25 @@ no dump.
 
 A group is idle until block ready. It then runs, for p = 0 to 3, a swap window
 followed by pass p, in which the 1,024 samples of the block are broadcast to
-the group's engines at one per cycle in order. After the last sample of pass 3
-the group stays busy until the partial-sum unit has taken all pass dumps of
-the block, then returns to idle.
+the group's engines in order, one per cycle unless held back. After the last
+sample of pass 3 the group stays busy until the partial-sum unit has taken all
+dumps of the block, then returns to idle.
+
+The partial-sum unit normally takes the dumps of a pass while the next pass
+runs, and it may fall further behind when the result stream is slow or time
+marks take the merge. An engine never loads a dump while its previous one of
+the same kind waits, so the scheduler holds the broadcast back as follows:
+
+* The last sample of a pass waits while any engine of the group holds a pass
+  dump.
+* While an engine holds an epoch dump, the samples wait from the point where
+  that engine's next epoch is near, which is while K is above 0 or G1 is
+  within four chips of its last state. The epoch is then at least eight
+  samples ahead, which covers the samples already on their way to the
+  engines.
+
+The group then takes longer for the block, and a block ready that comes
+meanwhile is skipped (interface specification, section 9).
 
 In the swap window for pass p the scheduler serves the engines one after
 another on the context store's single port. If engine e holds a channel, its
@@ -455,7 +471,9 @@ the integrations they close can leave. An engine closes at most one
 integration in a pass, so pass 3 leaves at most 8·GE records per group, 56 at
 14 engines. The result buffer writes two words for each record and may read
 two for the stream on the same port, so a record can take four cycles, and
-the 112 records of both groups take 448 cycles.
+the 112 records of both groups take 448 cycles. The budget holds while the
+stream takes records at this rate. A slower stream, or a long burst of time
+marks, holds the broadcast back (section 2.3) and lengthens the block.
 
 The testbench's workload run measures block_cycles, the longest time from the
 edge that takes the last sample of a block until the last record of the

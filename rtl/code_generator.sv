@@ -11,7 +11,8 @@ module code_generator (
   input  logic [1:0]  read_addr,
   output logic [31:0] read_data,
   output logic [4:0]  tap_bits,
-  output logic        count_one
+  output logic        count_one,
+  output logic        epoch_near
 );
 
   // G1 on the first and last chip of a period (C/A 1023 chips, B1I 2046)
@@ -19,6 +20,10 @@ module code_generator (
   localparam logic [10:0] CA_G1_LAST  = 11'h1FF;
   localparam logic [10:0] B1I_G1_INIT = 11'h2AA;
   localparam logic [10:0] B1I_G1_LAST = 11'h6AA;
+
+  // G1 one to four chips before the last, the nearest in the low bits
+  localparam logic [43:0] CA_G1_AHEAD  = {11'h01F, 11'h03F, 11'h07F, 11'h0FF};
+  localparam logic [43:0] B1I_G1_AHEAD = {11'h56A, 11'h2D5, 11'h5AA, 11'h355};
 
   // --------------------------------------------------------------------------
   // Parameters
@@ -151,6 +156,18 @@ module code_generator (
     end
 
     count_one = count == 5'd1;
+  end
+
+  // The prompt epoch comes 2 * spacing + 1 samples after the sample that
+  // restarts the code, and a chip lasts at least one sample. From G1 four
+  // chips before its last state the epoch is at least eight samples ahead.
+  always_comb begin
+    epoch_near = at_last || (count != 5'd0);
+    for (int k = 0; k < 4; k++) begin
+      if (g1 == (system ? B1I_G1_AHEAD[11 * k +: 11] : CA_G1_AHEAD[11 * k +: 11])) begin
+        epoch_near = 1'b1;
+      end
+    end
   end
 
   always_comb begin

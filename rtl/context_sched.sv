@@ -49,6 +49,8 @@ module context_sched #(
   output logic                active,
 
   input  logic [GE-1:0]       dump_full,
+  input  logic [GE-1:0]       epoch_full,
+  input  logic [GE-1:0]       epoch_near,
   input  logic [4*GE-1:0]     chan_en,
 
   input  logic                acc_req,
@@ -95,6 +97,8 @@ module context_sched #(
   logic           read_buf;
   logic [15:0]    block_count;
   logic [GE-1:0]  dump_full_q;
+  logic [GE-1:0]  epoch_full_q;
+  logic [GE-1:0]  epoch_near_q;
 
   // No port of its own: the testbench probes it for the block time.
   logic           group_done;
@@ -102,10 +106,34 @@ module context_sched #(
   logic           slot_end;
   logic           window_end;
   logic           tail_end;
+  logic           last_held;
+  logic           epoch_held;
+  logic           feeding;
 
   assign slot_end   = (step == 4'd12);
   assign window_end = slot_end && (engine == EW'(GE - 1));
   assign tail_end   = (timer == ((pass == 2'd3) ? DRAIN_GAP : PASS_GAP) - 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_full_q  <= '0;
+      epoch_full_q <= '0;
+      epoch_near_q <= '0;
+    end else begin
+      dump_full_q  <= dump_full;
+      epoch_full_q <= epoch_full;
+      epoch_near_q <= epoch_near;
+    end
+  end
+
+  // An engine must not load a dump over one that still waits, and the
+  // partial-sum pipeline may fall a pass or more behind. The pass dump comes
+  // with the last sample, which is held back while any pass dump waits. While
+  // an engine's epoch dump waits, the samples are held back once its next
+  // epoch is near, early enough to cover the samples already on their way.
+  assign last_held  = (sample == 10'd1023) && (dump_full_q != '0);
+  assign epoch_held = (epoch_full_q & epoch_near_q) != '0;
+  assign feeding    = (state == PASS) && !last_held && !epoch_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,11 +149,9 @@ module context_sched #(
       active      <= 1'b0;
       group_done  <= 1'b0;
       overrun     <= 1'b0;
-      dump_full_q <= '0;
     end else begin
       group_done  <= 1'b0;
       overrun     <= block_ready && (state != IDLE);
-      dump_full_q <= dump_full;
 
       case (state)
         IDLE: begin
@@ -160,10 +186,12 @@ module context_sched #(
         end
 
         PASS: begin
-          sample <= sample + 10'd1;
-          if (sample == 10'd1023) begin
-            state <= TAIL;
-            timer <= 4'd0;
+          if (feeding) begin
+            sample <= sample + 10'd1;
+            if (sample == 10'd1023) begin
+              state <= TAIL;
+              timer <= 4'd0;
+            end
           end
         end
 
@@ -181,7 +209,7 @@ module context_sched #(
         end
 
         DRAIN: begin
-          if (dump_full_q == '0) begin
+          if (dump_full_q == '0 && epoch_full_q == '0) begin
             state      <= IDLE;
             active     <= 1'b0;
             group_done <= 1'b1;
@@ -519,7 +547,7 @@ module context_sched #(
 
   assign cap_to_0  = cap_we && !cap_buf;
   assign cap_to_1  = cap_we && cap_buf;
-  assign feed_word = (state == PASS) && (sample[1:0] == 2'd0);
+  assign feed_word = feeding && (sample[1:0] == 2'd0);
   assign read_0    = feed_word && !read_buf;
   assign read_1    = feed_word && read_buf;
 
@@ -581,7 +609,7 @@ module context_sched #(
         feed_lane[stage] <= 2'd0;
       end
     end else begin
-      feed_valid   <= {feed_valid[1:0], state == PASS};
+      feed_valid   <= {feed_valid[1:0], feeding};
       feed_first   <= {feed_first[1:0], sample == 10'd0};
       feed_last    <= {feed_last[1:0], sample == 10'd1023};
       feed_lane[0] <= sample[1:0];

@@ -29,7 +29,8 @@ module corr_engine (
   input  logic        dump_rd_epoch,
   input  logic [2:0]  dump_rd_word,
   input  logic        dump_release,
-  output logic [31:0] dump_rd_data
+  output logic [31:0] dump_rd_data,
+  output logic        epoch_near
 );
 
   // --------------------------------------------------------------------------
@@ -143,6 +144,7 @@ module corr_engine (
   logic [31:0] state_word;
   logic [4:0]  tap_bits;
   logic        count_one;
+  logic        code_epoch_near;
 
   code_generator u_code (
     .clk        (engine_clk),
@@ -153,8 +155,11 @@ module corr_engine (
     .read_addr  (ctx_addr[1:0]),
     .read_data  (state_word),
     .tap_bits   (tap_bits),
-    .count_one  (count_one)
+    .count_one  (count_one),
+    .epoch_near (code_epoch_near)
   );
+
+  assign epoch_near = channel_enable & epoch_mode & code_epoch_near;
 
   // --------------------------------------------------------------------------
   // Carrier NCO and wipe-off

@@ -197,6 +197,7 @@ module ilminster_corr #(
   logic [2:0]           dump_rd_word  [2];
   logic                 dump_release  [2];
   logic [GE-1:0][31:0]  dump_rd_data  [2];
+  logic [GE-1:0]        epoch_near    [2];
 
   logic                 ps_en    [2];
   logic                 ps_we    [2];
@@ -315,6 +316,8 @@ module ilminster_corr #(
       .smp_last           (smp_last),
       .active             (active),
       .dump_full          (dump_full[g]),
+      .epoch_full         (epoch_full[g]),
+      .epoch_near         (epoch_near[g]),
       .chan_en            (chan_en[g]),
       .acc_req            (acc_req[g]),
       .acc_we             (acc_we),
@@ -352,7 +355,8 @@ module ilminster_corr #(
         .dump_rd_epoch (dump_rd_epoch[g]),
         .dump_rd_word  (dump_rd_word[g]),
         .dump_release  (dump_release[g]),
-        .dump_rd_data  (dump_rd_data[g][e])
+        .dump_rd_data  (dump_rd_data[g][e]),
+        .epoch_near    (epoch_near[g][e])
       );
     end
 

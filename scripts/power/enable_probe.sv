@@ -231,20 +231,24 @@ module sched_probe;
   // Sequencer
   enable_count #("state", 1)       u_state       (context_sched.clk,
                                                   start | window_step
-                                                  | pass_state & (context_sched.sample == 10'd1023)
+                                                  | pass_state & context_sched.feeding & (context_sched.sample == 10'd1023)
                                                   | tail & context_sched.tail_end
-                                                  | drain & (context_sched.dump_full_q == '0));
+                                                  | drain & (context_sched.dump_full_q == '0)
+                                                    & (context_sched.epoch_full_q == '0));
   enable_count #("pass", 1)        u_pass        (context_sched.clk,
                                                   start | tail & context_sched.tail_end & !last_pass);
   enable_count #("engine", 1)      u_engine      (context_sched.clk, start | swap & context_sched.slot_end);
   enable_count #("step", 1)        u_step        (context_sched.clk,
                                                   start | swap | tail & context_sched.tail_end & !last_pass);
-  enable_count #("sample", 1)      u_sample      (context_sched.clk, window_step | pass_state);
+  enable_count #("sample", 1)      u_sample      (context_sched.clk, window_step | pass_state & context_sched.feeding);
   enable_count #("timer", 1)       u_timer       (context_sched.clk,
-                                                  pass_state & (context_sched.sample == 10'd1023) | tail);
+                                                  pass_state & context_sched.feeding & (context_sched.sample == 10'd1023)
+                                                  | tail);
   enable_count #("holding", 1)     u_holding     (context_sched.clk, window_step);
   enable_count #("read_buf", 1)    u_read_buf    (context_sched.clk, start);
-  enable_count #("active", 1)      u_active      (context_sched.clk, start | drain & (context_sched.dump_full_q == '0));
+  enable_count #("active", 1)      u_active      (context_sched.clk,
+                                                  start | drain & (context_sched.dump_full_q == '0)
+                                                  & (context_sched.epoch_full_q == '0));
   enable_count #("block_count", 1) u_block_count (context_sched.clk, window_step & (context_sched.pass == 2'd0));
 
   // Write-back buffer and engine bus
