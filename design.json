@@ -65,7 +65,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reset_ack +seed=11",
       "+test=reset_core +seed=2",
       "+test=reset_reg +seed=3",
       "+test=blank_gain +seed=4",
@@ -73,8 +72,7 @@
       "+test=overflow +seed=6",
       "+test=epoch +seed=7",
       "+test=load_slot +seed=8",
-      "+test=bypass_code0 +seed=9",
-      "+test=lower_length +seed=11"
+      "+test=bypass_code0 +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -619,6 +619,56 @@ def case_reset(seed):
     return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
 
 
+def case_burst(seed):
+    base = case_workload(seed)
+    specs = [replace(spec, length=1) for spec in base["specs"]]
+    blocks = 2
+    samples = base["samples"][:blocks * BLOCK_SAMPLES + TAIL_SAMPLES]
+    model = Correlator()
+    setup = setup_writes(model, specs, gain_ctrl_word(True, low=50, high=300))
+    notes = {
+        "description": "workload channels and samples, every channel in one-block integrations, "
+                       "for a burst of time marks that holds the records of pass 0 back past "
+                       "the end of pass 1",
+    }
+    return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
+
+
+def case_burst_epoch(seed):
+    rng = random.Random(seed)
+
+    # C/A codes at one chip a sample put one epoch inside the pass in each block, and with
+    # spacing 1 the epoch comes soonest after the code's last chip.
+    entries = [("GPS", 17, 300, 1200.0), ("SBAS", 122, 340, 400.0), ("QZSS", 193, 380, -700.0),
+               ("GPS", 24, 420, -1700.0)]
+    satellites = [epoch_satellite(system_name, prn, epoch_sample, amplitude_units(0.7),
+                                  rng.getrandbits(32), doppler_hz)
+                  for system_name, prn, epoch_sample, doppler_hz in entries]
+    model = Correlator()
+    specs = []
+    for channel in range(2 * model.group_channels):
+        specs.append(ChannelSpec(channel, satellites[channel % 4], offset=channel % 7 - 3,
+                                 spacing=1, shift=4, epoch_mode=1))
+    blocks = 2
+    count = blocks * BLOCK_SAMPLES + TAIL_SAMPLES
+    samples = make_samples(satellites, count, rng, noise_lsb=1.5)
+    setup = setup_writes(model, specs, gain_ctrl_word(True, low=50, high=300))
+
+    epochs = {spec.channel: epoch_samples(spec, blocks * BLOCK_SAMPLES) for spec in specs}
+    for channel, found in epochs.items():
+        inside = [n // BLOCK_SAMPLES for n in found if 16 <= n % BLOCK_SAMPLES < BLOCK_SAMPLES - 16]
+        if inside != list(range(blocks)):
+            raise SystemExit(f"burst_epoch case: channel {channel} has epochs at {found}")
+    first = [found[0] for found in epochs.values()]
+    notes = {
+        "description": "every channel in epoch mode on C/A codes at one chip a sample with "
+                       "spacing 1, one epoch inside the pass in each block, for a burst of time "
+                       "marks that holds the epoch records of pass 1 back past the start of pass 2",
+        "epochs": f"block 0 at samples {min(first)} to {max(first)}, block 1 one sample earlier",
+    }
+    return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
+
+
 def case_bypass(seed):
     rng = random.Random(seed)
     satellites = sky(rng, [("GPS", 1, 800.0, 1.0), ("B1I", 6, -1300.0, 0.9), ("GPS", 7, 2100.0, 0.9),
@@ -660,6 +710,8 @@ CASES = {
     "workload": (case_workload, 11),
     "epoch": (case_epoch, 23),
     "blank_gain": (case_blank_gain, 37),
+    "burst": (case_burst, 11),
+    "burst_epoch": (case_burst_epoch, 61),
     "load": (case_load, 41),
     "lower_length": (case_lower_length, 43),
     "reset": (case_reset, 11),

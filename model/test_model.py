@@ -26,7 +26,8 @@ from gnss_codes import (B1I, B1I_G2_TAPS, CA, G1_INIT, G1_LAST, GPS_G2_DELAY,
                         shift_g2, start_from_outputs, tapped_g2_outputs)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass")
+CASE_NAMES = ("workload", "epoch", "blank_gain", "burst", "burst_epoch", "load", "lower_length",
+              "reset", "bypass")
 
 
 # ----------------------------------------------------------------------------

@@ -1768,6 +1768,81 @@ module ilminster_corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: time-mark burst
+  // --------------------------------------------------------------------------
+
+  // Cycles from the last sample of a block to the end of its pass 0, less the swap window
+  localparam int PASS_0_END = BLOCK + 4;
+
+  localparam int BURST_DELAY  = 30;
+  localparam int BURST_CYCLES = 1300;
+  localparam int BURST_PERIOD = 4;
+
+  // Each channel of the burst cases gives the same count of records in every block.
+  task automatic wait_for_blocks(input int blocks, input longint limit);
+    longint start;
+    logic   done;
+
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      done = 1'b1;
+      for (int channel = 0; channel < channels; channel++) begin
+        if (got[channel] < want[channel] / block_total * blocks) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && cycle - start < limit);
+  endtask
+
+  // Marks every four cycles take nearly every turn of the merge from just after pass 0 of block 0
+  // ends until after pass 1 ends, so the dumps of pass 0 are still waiting at the end of pass 1.
+  // The records of both blocks and every mark must come out whole. Block 1 waits until block 0
+  // has left its groups, because block 0 then takes longer than the limit.
+  task automatic mark_burst(input string name);
+    longint burst_start;
+    longint burst_end;
+    longint block_done;
+
+    bring_up();
+    load_case(name);
+    clear_board();
+    mark_total    = 0;
+    mark_received = 0;
+    apply_setup();
+    if (!run_on) begin
+      start_run();
+    end
+    board_on   = 1'b1;
+    ready_mode = READY_HIGH;
+
+    fork
+      feed_blocks(0, 1, PACE_NOMINAL);
+      begin
+        wait (case_taken == BLOCK);
+        idle_core(PASS_0_END + 13 * engines / 2 + BURST_DELAY);
+        burst_start = cycle;
+        repeat (BURST_CYCLES / BURST_PERIOD) strobe_mark(BURST_PERIOD - 2);
+        burst_end = cycle;
+      end
+    join
+    wait_for_blocks(1, 2 * BLOCK_LIMIT);
+    block_done = cycle;
+    feed_blocks(1, 1, PACE_NOMINAL);
+
+    finish_records(name);
+    void'(match_marks(0, 0, mark_total));
+    final_counters({name, " at the end"});
+    $display("%s: %0d marks from cycle %0d to %0d, block 0 out %0d cycles after its last sample", name,
+             mark_total, burst_start, burst_end, block_done - block_end_cycle[0]);
+  endtask
+
+  task automatic test_mark_burst();
+    mark_burst("burst");
+    mark_burst("burst_epoch");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: load slot and read slot
   // --------------------------------------------------------------------------
 
@@ -2038,6 +2113,7 @@ module ilminster_corr_tb;
     case (test)
       "workload":     test_workload();
       "reset_ack":    test_reset_ack();
+      "mark_burst":   test_mark_burst();
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
       "blank_gain":   test_blank_gain();
