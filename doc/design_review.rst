@@ -67,7 +67,10 @@ recorded in the run records.
      - high
      - Acknowledge and read data are held on the clk_reg side, and the
        acknowledge waits for a synchronized core-alive level. The handshake
-       itself was later replaced (S1).
+       itself was later replaced (S1). The core reset, released on clk_reg
+       by a synchronizer of its own, clears the acknowledge and core-alive
+       synchronizers at once, so an acknowledge in flight cannot arrive ahead
+       of the fall of the alive level.
      - test=reset_core
    * - L3
      - A tap whose code is 0 on the pass-end edge kept its clock gate closed.

@@ -504,8 +504,10 @@ Table 6 lists the clocks. The constraints name each clock after its port.
 
 Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``.
 A reset asserts asynchronously and is released through a two-stage reset
-synchronizer in its own domain. The only crossing is the register port's
-four-phase handshake. Its request, acknowledge and core-alive levels pass
+synchronizer in its own domain. ``rst_core_n`` is also released on clk_reg by
+a third synchronizer, which clears the register port's acknowledge and
+core-alive synchronizers as soon as the core reset asserts. The only crossing
+is the register port's four-phase handshake. Its request, acknowledge and core-alive levels pass
 two-flop synchronizers, and the address, write data and read data are held
 stable by the handshake.
 

@@ -2112,16 +2112,16 @@ module ilminster_corr_tb;
     $display("test %s, seed %0d, clk_core period %.3f ns", test, seed, core_period_ns);
     case (test)
       "workload":     test_workload();
-      "reset_ack":    test_reset_ack();
-      "mark_burst":   test_mark_burst();
-      "reset_core":   test_reset_core();
+      "reset_core":   begin test_reset_core(); clear_bench_state(); test_reset_ack(); end
       "reset_reg":    test_reset_reg();
       "blank_gain":   test_blank_gain();
-      "time_marks":   test_time_marks();
+      "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); end
       "overflow":     test_overflow();
-      "epoch":        test_epoch();
+      "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); end
       "load_slot":    test_load_slot();
       "bypass_code0": test_bypass_code0();
+      "reset_ack":    test_reset_ack();
+      "mark_burst":   test_mark_burst();
       "lower_length": test_lower_length();
       default:        fail($sformatf("unknown test %s", test));
     endcase
