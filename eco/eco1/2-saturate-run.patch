@@ -1,22 +1,20 @@
 diff --git a/design.json b/design.json
-index fc17a5b..76fc05e 100644
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,8 @@
+@@ -72,7 +72,8 @@
+       "+test=overflow +seed=6",
        "+test=epoch +seed=7",
        "+test=load_slot +seed=8",
-       "+test=bypass_code0 +seed=9",
--      "+test=lower_length +seed=11"
-+      "+test=lower_length +seed=11",
+-      "+test=bypass_code0 +seed=9"
++      "+test=bypass_code0 +seed=9",
 +      "+test=saturate +seed=10"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index ffc68c0..731d591 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -13,9 +13,10 @@ from pathlib import Path
+@@ -13,9 +13,10 @@
  from gnss_codes import (CA, B1I, CODE_LENGTH, G1_INIT, REGISTER_MASK, advance, chip_bit, g2_start,
                          shift_g1, shift_g2)
  from correlator import (ADDR_CHAN_EN, ADDR_CONTROL, ADDR_GAIN_CTRL, ADDR_LOAD_CMD, BLOCK_SAMPLES,
@@ -30,7 +28,7 @@ index ffc68c0..731d591 100755
  
  SAMPLE_RATE = 20.46e6
  CHIP_RATE = {CA: 1.023e6, B1I: 2.046e6}
-@@ -23,6 +24,7 @@ CARRIER = {CA: 1575.42e6, B1I: 1561.098e6}
+@@ -23,6 +24,7 @@
  WARMUP = 12000
  TAIL_SAMPLES = 200
  MAX_BLOCKS = 8
@@ -38,7 +36,7 @@ index ffc68c0..731d591 100755
  FAST_CODE = 0xFFFFFFFF
  
  # One LSB of a front-end sample in the integer arithmetic of the signal sum
-@@ -656,6 +658,61 @@ def case_bypass(seed):
+@@ -706,6 +708,61 @@
      return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
  
  
@@ -100,7 +98,7 @@ index ffc68c0..731d591 100755
  CASES = {
      "workload": (case_workload, 11),
      "epoch": (case_epoch, 23),
-@@ -664,6 +721,7 @@ CASES = {
+@@ -716,6 +773,7 @@
      "lower_length": (case_lower_length, 43),
      "reset": (case_reset, 11),
      "bypass": (case_bypass, 53),
@@ -108,7 +106,7 @@ index ffc68c0..731d591 100755
  }
  
  
-@@ -676,15 +734,18 @@ def write_case(name, case, out_dir):
+@@ -728,15 +786,18 @@
      limit = 2 * Correlator().group_channels
      if len(set(channels)) != len(channels) or not all(0 <= channel < limit for channel in channels):
          raise SystemExit(f"{name}: channels {channels} are not distinct channels below {limit}")
@@ -130,7 +128,7 @@ index ffc68c0..731d591 100755
      if model.blocks != case["blocks"]:
          raise SystemExit(f"{name}: {model.blocks} blocks run, {case['blocks']} planned")
      records = model.expected_records()
-@@ -707,6 +768,7 @@ def write_case(name, case, out_dir):
+@@ -759,6 +820,7 @@
          f"case={name}",
          "generated_by=model/gen_cases.py; every file in this folder is generated, do not edit by hand",
          f"seed={case['seed']}",
@@ -139,19 +137,18 @@ index ffc68c0..731d591 100755
          f"samples={len(case['samples'])}",
          f"records={len(records)}",
 diff --git a/model/test_model.py b/model/test_model.py
-index a030001..b2e3fba 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -26,7 +26,7 @@ from gnss_codes import (B1I, B1I_G2_TAPS, CA, G1_INIT, G1_LAST, GPS_G2_DELAY,
-                         shift_g2, start_from_outputs, tapped_g2_outputs)
+@@ -27,7 +27,7 @@
  
  CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
--CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass")
-+CASE_NAMES = ("workload", "epoch", "blank_gain", "load", "lower_length", "reset", "bypass", "saturate")
+ CASE_NAMES = ("workload", "epoch", "blank_gain", "burst", "burst_epoch", "load", "lower_length",
+-              "reset", "bypass")
++              "reset", "bypass", "saturate")
  
  
  # ----------------------------------------------------------------------------
-@@ -773,7 +773,7 @@ class CaseFileTests(unittest.TestCase):
+@@ -774,7 +774,7 @@
          self.assertTrue(path.is_file(), f"missing {path}")
          return path
  
@@ -160,7 +157,7 @@ index a030001..b2e3fba 100644
          setup = read_pairs(self.case_path(name, "setup.hex"))
          samples = read_samples(self.case_path(name, "samples.hex"))
          loads = {}
-@@ -784,7 +784,8 @@ class CaseFileTests(unittest.TestCase):
+@@ -785,7 +785,8 @@
          if (CASES_DIR / name / "gain_ctrl.hex").is_file():
              pairs = read_pairs(CASES_DIR / name / "gain_ctrl.hex")
              gain_writes = {block: [pair] for block, pair in enumerate(pairs)}
@@ -170,7 +167,7 @@ index a030001..b2e3fba 100644
  
      def case_notes(self, name):
          notes = {}
-@@ -815,9 +816,10 @@ class CaseFileTests(unittest.TestCase):
+@@ -816,9 +817,10 @@
                           self.case_path(name, "gain.hex").read_text().split()]
                  self.assertEqual(gains, model.gains + [0xFF])
  
@@ -184,7 +181,7 @@ index a030001..b2e3fba 100644
  
      def test_setup_order(self):
          for name in CASE_NAMES:
-@@ -835,7 +837,7 @@ class CaseFileTests(unittest.TestCase):
+@@ -836,7 +838,7 @@
                  notes = self.case_notes(name)
                  samples = read_samples(self.case_path(name, "samples.hex"))
                  self.assertEqual(len(samples), int(notes["blocks"]) * BLOCK_SAMPLES + 200)
@@ -193,7 +190,7 @@ index a030001..b2e3fba 100644
  
      def test_channels_are_valid(self):
          channels = 2 * Correlator().group_channels
-@@ -941,6 +943,13 @@ class CaseFileTests(unittest.TestCase):
+@@ -942,6 +944,13 @@
          self.assertTrue(held_low)
          self.assertTrue(held_high)
  
@@ -208,10 +205,9 @@ index a030001..b2e3fba 100644
          with tempfile.TemporaryDirectory() as folder:
              with contextlib.redirect_stdout(io.StringIO()):
 diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
-index e7df265..71304d8 100644
 --- a/tb/ilminster_corr_tb.sv
 +++ b/tb/ilminster_corr_tb.sv
-@@ -259,6 +259,7 @@ module ilminster_corr_tb;
+@@ -259,6 +259,7 @@
    // --------------------------------------------------------------------------
  
    string       case_name;
@@ -219,7 +215,7 @@ index e7df265..71304d8 100644
    logic [11:0] samples  [MAX_SAMPLES];
    logic [47:0] pairs    [MAX_PAIRS];
    logic [63:0] expected [MAX_RECORDS];
-@@ -279,7 +280,7 @@ module ilminster_corr_tb;
+@@ -279,7 +280,7 @@
      int    channel;
  
      case_name = name;
@@ -228,7 +224,7 @@ index e7df265..71304d8 100644
      foreach (samples[n])  samples[n]  = 12'hFFF;
      foreach (pairs[n])    pairs[n]    = '1;
      foreach (expected[n]) expected[n] = '1;
-@@ -331,7 +332,7 @@ module ilminster_corr_tb;
+@@ -331,7 +332,7 @@
    task automatic load_gain_files();
      string folder;
  
@@ -237,7 +233,7 @@ index e7df265..71304d8 100644
      foreach (gains[n]) gains[n] = 8'hFF;
      foreach (hists[n]) hists[n] = '1;
      $readmemh({folder, "gain.hex"}, gains);
-@@ -1432,7 +1433,7 @@ module ilminster_corr_tb;
+@@ -1478,7 +1479,7 @@
      int total;
  
      foreach (gain_writes[n]) gain_writes[n] = '1;
@@ -246,7 +242,7 @@ index e7df265..71304d8 100644
      total = 0;
      while (total < MAX_BLOCKS && gain_writes[total] != '1) begin
        total++;
-@@ -1730,7 +1731,7 @@ module ilminster_corr_tb;
+@@ -1851,7 +1852,7 @@
  
    task automatic load_load_file();
      foreach (loads[n]) loads[n] = '1;
@@ -255,11 +251,10 @@ index e7df265..71304d8 100644
      load_total = 0;
      while (load_total < MAX_PAIRS && loads[load_total] != '1) begin
        load_total++;
-@@ -1935,6 +1936,18 @@ module ilminster_corr_tb;
-     final_counters("lower_length at the end");
+@@ -2057,6 +2058,18 @@
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // Run: saturating partial sums
 +  // --------------------------------------------------------------------------
 +
@@ -271,10 +266,11 @@ index e7df265..71304d8 100644
 +    run_whole_case("saturate", READY_RANDOM);
 +  endtask
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // Test selection
    // --------------------------------------------------------------------------
-@@ -1949,6 +1962,8 @@ module ilminster_corr_tb;
+ 
+@@ -2070,6 +2083,8 @@
      watchdog_cycles   = 120_000;
      seed              = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -283,9 +279,9 @@ index e7df265..71304d8 100644
      random_state      = 32'h1234_5678 ^ 32'(seed);
      rst_core_n        = 1'b0;
      rst_reg_n         = 1'b0;
-@@ -2000,6 +2015,7 @@ module ilminster_corr_tb;
-       "load_slot":    test_load_slot();
-       "bypass_code0": test_bypass_code0();
+@@ -2123,6 +2138,7 @@
+       "reset_ack":    test_reset_ack();
+       "mark_burst":   test_mark_burst();
        "lower_length": test_lower_length();
 +      "saturate":     test_saturate();
        default:        fail($sformatf("unknown test %s", test));

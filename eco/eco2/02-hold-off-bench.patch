@@ -158,13 +158,13 @@
    // --------------------------------------------------------------------------
  
 @@ -1741,6 +1884,7 @@
-       "reset_core":   test_reset_core();
+       "reset_core":   begin test_reset_core(); clear_bench_state(); test_reset_ack(); end
        "reset_reg":    test_reset_reg();
        "blank_gain":   test_blank_gain();
 +      "holdoff":      test_holdoff();
-       "time_marks":   test_time_marks();
+       "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); end
        "overflow":     test_overflow();
-       "epoch":        test_epoch();
+       "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); end
 --- a/design.json
 +++ b/design.json
 @@ -67,6 +67,7 @@
