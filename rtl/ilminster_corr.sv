@@ -62,10 +62,12 @@ module ilminster_corr #(
   );
 
   // The core reset is also released on clk_reg, so that the register port's
-  // clk_reg side sees it at once and not through its synchronizers.
+  // clk_reg side sees it at once and not through its synchronizers. The
+  // clk_reg reset joins it ahead of the synchronizer, since two released
+  // resets joined behind it could pulse when both change on one edge.
   reset_sync u_core_reg_reset (
     .clk       (clk_reg),
-    .rst_in_n  (rst_core_n),
+    .rst_in_n  (rst_core_n & rst_reg_n),
     .test_mode (test_mode),
     .rst_out_n (core_reg_rst_n)
   );

@@ -50,25 +50,22 @@ module reg_front_end (
   // Synchronizers from clk_core
   // --------------------------------------------------------------------------
 
-  logic sync_rst_n;
   logic ack_sync;
   logic alive_sync;
 
   // The core reset clears ack_level and core_alive together, so it clears
   // both synchronizers at once as well. Otherwise an acknowledge already in
   // the first stage can arrive ahead of the fall of the alive level.
-  assign sync_rst_n = reg_rst_n & core_rst_n;
-
   sync_2ff u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (sync_rst_n),
+    .rst_n (core_rst_n),
     .d     (ack_level),
     .q     (ack_sync)
   );
 
   sync_2ff u_alive_sync (
     .clk   (clk_reg),
-    .rst_n (sync_rst_n),
+    .rst_n (core_rst_n),
     .d     (core_alive),
     .q     (alive_sync)
   );

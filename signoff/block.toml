@@ -164,10 +164,10 @@ reason = "asynchronous core reset pin, released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n"]
+from   = ["rst_core_n", "rst_reg_n"]
 to     = ["u_core_reg_reset.stage1", "u_core_reg_reset.stage2"]
 modes  = ["func"]
-reason = "asynchronous core reset pin, released on clk_reg through a second synchronizer that clears the register port's clk_reg synchronizers"
+reason = "both asynchronous reset pins, joined and released on clk_reg through a third synchronizer that clears the register port's synchronizers from the core"
 
 [[crossing]]
 scheme = "reset"
