@@ -1843,6 +1843,70 @@ module ilminster_corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: lost time marks
+  // --------------------------------------------------------------------------
+
+  localparam int LOST_BURST = 15;
+
+  // Marks two cycles apart while the stream is ready. Each mark record written is read straight back,
+  // so the merge takes a mark every four cycles and has taken (n + 1) / 2 of them when mark n comes.
+  // From mark 8 on, every other mark finds four pending and is lost, the last one included.
+  task automatic test_mark_lost();
+    logic        keep [LOST_BURST];
+    int          kept;
+    int          index;
+    logic [47:0] last;
+    logic [63:0] record;
+
+    bring_up();
+    ready_mode = READY_HIGH;
+
+    // One sample, so that each mark has its own sub_count
+    start_run();
+    @(posedge clk_core);
+    fe_valid <= 1'b1;
+    @(posedge clk_core);
+    fe_valid <= 1'b0;
+    idle_core(3);
+
+    repeat (LOST_BURST) strobe_mark(0);
+    idle_core(100);
+
+    // Expected marks
+    kept = 0;
+    for (int n = 0; n < LOST_BURST; n++) begin
+      keep[n] = kept - (n + 1) / 2 < 4;
+      if (keep[n]) begin
+        last = mark_expected[n];
+        kept++;
+      end
+    end
+
+    $display("mark_lost: %0d marks two cycles apart, %0d came out, %0d expected", mark_total, mark_received, kept);
+    if (mark_total != LOST_BURST || mark_received != kept) begin
+      fail($sformatf("%0d of %0d marks came out, expected %0d", mark_received, mark_total, kept));
+    end
+    index = 0;
+    for (int n = 0; n < LOST_BURST && index < mark_received; n++) begin
+      if (keep[n]) begin
+        record = {4'd8, 6'd0, 6'(index), mark_expected[n]};
+        if (mark_got[index] !== record) begin
+          fail($sformatf("time mark record %0d: got %016h, expected %016h from mark %0d", index, mark_got[index],
+                         record, n));
+        end
+        index++;
+      end
+    end
+
+    reg_expect(REG_DROPPED, 32'(LOST_BURST - kept) << 16, "DROPPED after lost marks");
+    reg_expect(REG_STATUS, 32'h1 << STATUS_MARK_LOST, "STATUS after lost marks");
+    reg_expect(REG_TM_LAST_LO, last[39:8], "TM_LAST_LO after lost marks");
+    reg_expect(REG_TM_LAST_HI, {16'h0, last[7:0], last[47:40]}, "TM_LAST_HI after lost marks");
+    reg_write(REG_STATUS, 32'h1 << STATUS_MARK_LOST);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after clearing tm_lost");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: load slot and read slot
   // --------------------------------------------------------------------------
 
@@ -2115,7 +2179,7 @@ module ilminster_corr_tb;
       "reset_core":   begin test_reset_core(); clear_bench_state(); test_reset_ack(); end
       "reset_reg":    test_reset_reg();
       "blank_gain":   test_blank_gain();
-      "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); end
+      "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); clear_bench_state(); test_mark_lost(); end
       "overflow":     test_overflow();
       "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); end
       "load_slot":    test_load_slot();
@@ -2123,6 +2187,7 @@ module ilminster_corr_tb;
       "reset_ack":    test_reset_ack();
       "mark_burst":   test_mark_burst();
       "lower_length": test_lower_length();
+      "mark_lost":    test_mark_lost();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();
