@@ -242,7 +242,7 @@ diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
      total = 0;
      while (total < MAX_BLOCKS && gain_writes[total] != '1) begin
        total++;
-@@ -1851,7 +1852,7 @@
+@@ -1915,7 +1916,7 @@
  
    task automatic load_load_file();
      foreach (loads[n]) loads[n] = '1;
@@ -251,7 +251,7 @@ diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
      load_total = 0;
      while (load_total < MAX_PAIRS && loads[load_total] != '1) begin
        load_total++;
-@@ -2057,6 +2058,18 @@
+@@ -2121,6 +2122,18 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -270,7 +270,7 @@ diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
    // Test selection
    // --------------------------------------------------------------------------
  
-@@ -2070,6 +2083,8 @@
+@@ -2134,6 +2147,8 @@
      watchdog_cycles   = 120_000;
      seed              = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -279,10 +279,10 @@ diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
      random_state      = 32'h1234_5678 ^ 32'(seed);
      rst_core_n        = 1'b0;
      rst_reg_n         = 1'b0;
-@@ -2123,6 +2138,7 @@
-       "reset_ack":    test_reset_ack();
+@@ -2188,6 +2203,7 @@
        "mark_burst":   test_mark_burst();
        "lower_length": test_lower_length();
+       "mark_lost":    test_mark_lost();
 +      "saturate":     test_saturate();
        default:        fail($sformatf("unknown test %s", test));
      endcase

@@ -162,7 +162,7 @@
        "reset_reg":    test_reset_reg();
        "blank_gain":   test_blank_gain();
 +      "holdoff":      test_holdoff();
-       "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); end
+       "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); clear_bench_state(); test_mark_lost(); end
        "overflow":     test_overflow();
        "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); end
 --- a/design.json
