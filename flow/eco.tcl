@@ -1262,6 +1262,13 @@ detailed_route -output_drc $layout_dir/reports/route/route_drc.rpt -verbose 1
 # long nets of the change. Where extracted wires show a miss at ss, repair
 # sizes the cells of the failing paths alone, those cells are legalized with
 # all others locked, and their nets are routed again.
+# The rounds above time only the registers that the change reached when it
+# was patched in. Buffers that repair puts on nets shared with existing cells
+# carry the change further, so the routed check times every register.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_path_exceptions -to $unreached
+}
 set_mode func
 extract_parasitics -ext_model_file $::env(RCX_RULES_MAX) -for_timing
 report_slack routed
