@@ -31,6 +31,19 @@ foreach macro [$block getInsts] {
 # 150 ps at ss (run 007).
 clock_tree_synthesis {*}$cts_options
 
+# The clk_reg tree drives the register port alone, 144 sinks in one corner,
+# and the builder's clustering may leave weak inverters at its top levels.
+# Its drivers take the largest size of their kind, so that its insertion
+# does not hang on that clustering.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_reg [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  set strong [regsub {_[0-9]+$} $master _16]
+  if {$strong ne $master && [[ord::get_db] findMaster $strong] ne "NULL"} {
+    replace_cell $inst $strong
+  }
+}
+
 set registers [dict create]
 foreach inst [$block getInsts] {
   set path [string map {\\ ""} [$inst getName]]
