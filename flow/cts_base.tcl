@@ -31,16 +31,21 @@ foreach macro [$block getInsts] {
 # 150 ps at ss (run 007).
 clock_tree_synthesis {*}$cts_options
 
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  set strong [regsub {_[0-9]+$} $master _16]
+  if {$strong ne $master && [[ord::get_db] findMaster $strong] ne "NULL"} {
+    replace_cell $inst $strong
+  }
+}
+
 # The clk_reg tree drives the register port alone, 144 sinks in one corner,
 # and the builder's clustering may leave weak inverters at its top levels.
 # Its drivers take the largest size of their kind, so that its insertion
 # does not hang on that clustering.
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk_reg [$inst getName]]} continue
-  set master [[$inst getMaster] getName]
-  set strong [regsub {_[0-9]+$} $master _16]
-  if {$strong ne $master && [[ord::get_db] findMaster $strong] ne "NULL"} {
-    replace_cell $inst $strong
+  if {[string match clkbuf_*_clk_reg [$inst getName]]} {
+    size_up $inst
   }
 }
 
@@ -58,4 +63,15 @@ foreach {pin wrapper} $sram_clocks {
   set leaf [[[dict get $registers $wrapper] findITerm CLK] getNet]
   $pin connect $leaf
   puts "cts: [[$pin getInst] getName] clocked from [$leaf getName]"
+}
+
+# The SRAM clock pin loads its leaf beyond what the builder sized it for, and
+# the leaf's flops then saw up to 163 ps of clock slew at tt. Each such leaf's
+# driver takes the largest size of its kind.
+foreach {pin wrapper} $sram_clocks {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      size_up [$iterm getInst]
+    }
+  }
 }
