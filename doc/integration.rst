@@ -190,8 +190,8 @@ analysis. The grid itself is built by ``flow/pdn.tcl``.
 Static IR drop inside the block is limited to 3% (54 mV) on each rail,
 counted from these feed points. The drop of the chip's grid up to the strap
 ends comes on top and belongs to the chip's own budget. Table 5 gives the
-measured figures of the base revision's release run SO16 (run 015, commit
-058e7a1) on the workload at the typical corner. The current is the power
+measured figures of the base revision's recorded run SO22 (run 023, commit
+389b7aa) on the workload at the typical corner. The current is the power
 over 1.8 V.
 
 .. list-table:: Table 5. Power and IR drop
@@ -202,13 +202,13 @@ over 1.8 V.
      - Measured
      - Limit
    * - Power, workload, typical corner
-     - 220.5 mW
+     - 220.7 mW
      -
    * - Current per rail at 1.8 V
-     - 122.5 mA
+     - 122.6 mA
      -
    * - Worst static drop, VPWR and VGND
-     - 9.2 mV (0.51%)
+     - 9.3 mV (0.52%)
      - 54 mV (3%)
 
 Both figures count each SRAM at 5 mW from its typical view, so they are
@@ -220,12 +220,11 @@ estimates.
 ``clk_core`` enters on the south edge and ``clk_reg`` on the east edge. Both
 trees are built inside the block and are propagated in the hand-off
 constraints. Table 6 gives the insertion delay from the clock pin to the
-19,443 register and 11 SRAM clock pins of clk_core and the 142 registers of
-clk_reg, measured by the skew check on the routed base layout of run SO5
-(``make skew SKEW_STAGE=8_final``, commit 0541c58). The check times ss and
-ff only; the typical corner was not measured on this layout. Means are over
-the registers, skew is the latest less the earliest arrival over registers
-and SRAM pins.
+19,471 register and 11 SRAM clock pins of clk_core and the 144 registers of
+clk_reg, measured by the skew check on the routed base layout of run 023
+(``make skew SKEW_STAGE=8_final`` in the call of SO22, commit 389b7aa).
+Means are over the registers, skew is the latest less the earliest arrival
+over registers and SRAM pins.
 
 .. list-table:: Table 6. Insertion delay and skew
    :header-rows: 1
@@ -239,33 +238,44 @@ and SRAM pins.
      - Skew
    * - clk_core
      - ss_100C_1v60
-     - 4.362 ns
-     - 4.453 ns
-     - 4.623 ns
-     - 0.261 ns
+     - 3.561 ns
+     - 3.680 ns
+     - 3.797 ns
+     - 0.236 ns
+   * - clk_core
+     - tt_025C_1v80
+     - 1.948 ns
+     - 1.996 ns
+     - 2.066 ns
+     - 0.119 ns
    * - clk_core
      - ff_n40C_1v95
-     - 1.552 ns
-     - 1.601 ns
-     - 1.683 ns
-     - 0.131 ns
+     - 1.276 ns
+     - 1.316 ns
+     - 1.363 ns
+     - 0.088 ns
    * - clk_reg
      - ss_100C_1v60
-     - 1.127 ns
-     - 1.152 ns
-     - 1.179 ns
-     - 0.052 ns
+     - 1.115 ns
+     - 1.202 ns
+     - 1.268 ns
+     - 0.153 ns
+   * - clk_reg
+     - tt_025C_1v80
+     - 0.652 ns
+     - 0.702 ns
+     - 0.743 ns
+     - 0.091 ns
    * - clk_reg
      - ff_n40C_1v95
-     - 0.427 ns
-     - 0.442 ns
-     - 0.452 ns
-     - 0.025 ns
+     - 0.446 ns
+     - 0.483 ns
+     - 0.513 ns
+     - 0.068 ns
 
-The 84 clock gates of clk_core sit one level up the tree and arrive earlier,
-at 2.479 to 3.604 ns (3.386 ns on average) at ss and 0.903 to 1.309 ns
-(1.216 ns) at ff, in the same skew report, which run 013 repeated with the
-same figures. The chip must balance its own registers that
+The 84 clock gates of clk_core sit higher in the tree and arrive earlier, at
+1.789 to 2.836 ns (2.629 ns on average) at ss and 0.651 to 1.015 ns
+(0.936 ns) at ff, in the same skew report. The chip must balance its own registers that
 exchange data with the block against the mean arrival of Table 6 at each
 corner. In shift mode both clocks come from the tester at 40 ns.
 
@@ -333,11 +343,11 @@ The minimum delays of 0 are tight at the fast corner. ``make
 handoff-hold`` times the written views in a plain OpenSTA session with the
 netlist, the ff parasitics and the timing model's constraints, which have
 no drivers on the ports, and prints the worst hold path from every data
-input. On the hand-off views of release 1.1 (commit 058e7a1, run 015) the
-smallest hold slack of any path is on an input, 0.014 ns at
-``reg_addr[4]``, followed by 0.020 ns at ``reg_wdata[6]``, in both base and
-eco2. ``reg_wdata[10]`` has 0.063 ns, and ``tm_strobe`` 0.161 ns in base
-and 0.093 ns in eco2. The resets, ``test_mode``, ``scan_en`` and
+input. On the hand-off views of the layouts of run 023 (working build,
+commit 389b7aa) the smallest hold slack of any path is on an input,
+0.013 ns at ``reg_wdata[9]`` in base and 0.014 ns in eco2, followed by
+``reg_wdata[6]`` at 0.015 and 0.016 ns. ``reg_addr[4]`` has 0.050 ns, and
+``tm_strobe`` 0.153 ns in base and 0.160 ns in eco2. The resets, ``test_mode``, ``scan_en`` and
 ``scan_in`` have no hold check in func mode. The chip must not let an
 input change before the block's mean clock arrival.
 
@@ -383,43 +393,33 @@ derate of 10% in place of 5%, so every path and figure that involves an
 SRAM is an estimate.
 
 The view's tables also end at an input transition of 0.04 ns, and the
-SRAM clock pins see two to eight times that, so every arc of ``clk0`` (the
+SRAM clock pins see about three to six times that, so every arc of ``clk0`` (the
 checks of the SRAM inputs and the read data's clock-to-output) is
 extrapolated beyond its table. Table 9 gives the slew at the eleven
-``clk0`` pins, the larger of the rising and falling transition from the skew
-check and the rising one from the sign-off runs. The sign-off command's
-clock-pin slew limit of 150 ps at the typical corner counts flop and latch
-pins only, and 9 of the 11 SRAM pins are above it there. The skew check
-reports the slew at every corner and holds it to 0.150 ns at the typical
-corner, which 9 pins miss on the base layout. The ECOs keep that tree, so
-the miss stands open in every revision. The worst pin in every case is
-``u_rb.u_macro/clk0``. The sign-off columns come
-from the release 1.1 call (run 015) on the base layout and the eco2 layout
-of run 014. The skew check column is measured on the base layout of run
-008, which release 1.1 rebuilt byte for byte (run 015), and each entry names
-its source. No run record holds the skew check's figures of the eco2 layout
-of run 014. The ECOs leave the clock tree and the SRAMs as they are.
+``clk0`` pins, the larger of the rising and falling transition, from the
+skew check on the layouts of run 023 (in the calls of SO22 and SO23). The
+sign-off command's clock-pin slew limit of 150 ps at the typical corner
+counts flop and latch pins only. The skew check reports the slew at every
+corner and holds it to 0.150 ns at the typical corner, which 3 pins miss in
+base and 4 in eco2. The worst pin is ``g_group[1].u_sb0.u_macro/clk0``. The
+ECOs leave the clock tree and the SRAMs as they are.
 
-.. list-table:: Table 9. SRAM clock-pin slew
+.. list-table:: Table 9. SRAM clock-pin slew, skew check, run 023
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 28 36 36
 
    * - Corner
-     - Skew check, base
-     - Sign-off, base (SO16)
-     - Sign-off, eco2 (SO18)
+     - base
+     - eco2
    * - ss_100C_1v60
-     - 0.207 to 0.323 ns (run 013)
-     - 0.198 to 0.312 ns
-     - 0.198 to 0.312 ns
+     - 0.205 to 0.254 ns
+     - 0.205 to 0.254 ns
    * - tt_025C_1v80
-     - 0.127 to 0.194 ns (commit dcaae64)
-     - 0.122 to 0.190 ns
-     - 0.122 to 0.190 ns
+     - 0.136 to 0.167 ns
+     - 0.136 to 0.167 ns
    * - ff_n40C_1v95
-     - 0.092 to 0.141 ns (run 013)
-     - 0.089 to 0.139 ns
-     - 0.089 to 0.139 ns
+     - 0.104 to 0.127 ns
+     - 0.104 to 0.127 ns
 
 The ``srams/`` views are the run-time copies that the layout read, and
 differ from the kit's in two ways. The Liberty copies drop
@@ -440,60 +440,52 @@ specification, section 10, and the Ilminster-CORR interface specification).
 Firmware that writes CONTROL for the run bit alone sets the hold-off to 0 in
 eco2, which is the base behaviour.
 
-Table 10 gives the figures of the eco2 layout of run 016 (ECO 2 laid from
-its added logic on the eco1 layout of the same run, each new flop where its
-paths are shortest) beside the base layout of run 008. Slack is given
-twice. The sign-off figures come from the release run SO16 of base (run
-015) and the recorded run SO19 of eco2 (run 020), and bind. The flow's
+Table 10 gives the figures of the base and eco2 layouts of run 023 (ECO 1
+and ECO 2 laid from their added logic onto the base, each new flop where
+its paths are shortest). Slack is given twice. The sign-off figures come
+from the recorded runs SO22 of base and SO23 of eco2, and bind. The flow's
 routed timing extracts the wires with the router's own extraction, which
 gives about 10% more wire capacitance than the sign-off command's, and so
-reads lower slack on long wires (run 013). On eco2's register read select,
-the worst path of both timers, the gap is 0.02 ns. No run record holds the
-skew check's figures of the base layout at ff, so the table gives the clock
-tree at ss.
+reads lower slack on long wires (run 013).
 
-.. list-table:: Table 10. Base and eco2 layouts
+.. list-table:: Table 10. Base and eco2 layouts, run 023
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
      - base
      - eco2
-   * - Worst setup, func, ss, sign-off (SO16, SO19)
-     - +0.382 ns
-     - +0.175 ns
-   * - Worst setup, func, ss, flow (runs 008, 016)
-     - +0.342 ns
-     - +0.152 ns
-   * - Worst hold, func, ff, sign-off (SO16, SO19)
-     - +0.096 ns
-     - +0.095 ns
-   * - Worst hold, func, ff, flow (runs 008, 016)
+   * - Worst setup, func, ss, sign-off (SO22, SO23)
+     - +0.274 ns
+     - +0.199 ns
+   * - Worst setup, func, ss, flow
+     - +0.058 ns
+     - +0.066 ns
+   * - Worst hold, func, ff, sign-off (SO22, SO23)
+     - +0.077 ns
+     - +0.078 ns
+   * - Worst hold, func, ff, flow
      - +0.098 ns
      - +0.098 ns
-   * - Worst setup, shift, ss, sign-off (SO16, SO19)
-     - +4.576 ns
-     - +3.771 ns
-   * - Worst setup, shift, ss, flow (runs 009, 016)
-     - +4.431 ns
-     - +3.607 ns
+   * - Worst setup, shift, ss, sign-off (SO22, SO23)
+     - +2.468 ns
+     - +2.458 ns
    * - Flops and scan chain lengths
-     - 19,584, 8 x 2,448
-     - 19,593, chains 0 and 7 2,452 and 2,454, others 2,448
-   * - clk_core insertion and skew at ss, skew check (runs 008, 016)
-     - 4.623 and 0.261 ns
-     - 4.640 and 0.277 ns
+     - 19,614, 2,451 to 2,452
+     - 19,623, 2,451 to 2,456
+   * - clk_core insertion and skew at ss, skew check
+     - 3.797 and 0.236 ns
+     - 3.818 and 0.257 ns
+   * - res_valid clock-to-output, smallest table entry, ss / tt / ff
+     - 4.77 / 2.54 / 1.67 ns
+     - 4.77 / 2.54 / 1.67 ns
 
 The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco
 REV=eco2``. Their timing models and netlists differ from base; the abstract,
-the pin order and the SRAM views are the same. The eco2 views of release
-1.1 (run 015) belong to the eco2 layout of run 014 and were built from a
-clean clone of commit 058e7a1. Those of the layout of run 016 were built in
-the working build (run 021): the abstract, constraint and pin-order checks
-pass, and ``res_valid``'s clock-to-output in the smallest table entry is
-5.62 ns at ss, 3.02 ns at tt and 1.97 ns at ff, as in release 1.1. No clean
-clone has built them yet.
+the pin order and the SRAM views are the same. The views of both layouts of
+run 023 were built in the working build, where the abstract, constraint and
+pin-order checks pass. No clean clone has built them yet.
 
 11 The lp revision
 ==================
@@ -502,8 +494,10 @@ The lp revision keeps eco2's function, pins, pin order, outline, SRAMs,
 constraints and port budgets, and gates the clocks of its enable registers
 and SRAMs (Ilminster-CORR specification, sections 9.2 and 9.3). Firmware
 and the testbench see no difference. Its layout L5 is signed off by the
-recorded run SO20 (run 022), but its views come from the working build and
-no release, so they are for trial integration only.
+recorded run SO20 (run 022), but on the RTL before the repairs of run 023,
+and it has not been laid out again since. Its views come from the working
+build and no release, so they are for trial integration only, and Table 11
+compares them with the eco2 layout of run 016, which is of the same RTL.
 
 The lp views are written by ``make lp-handoff``, and ``make
 check-lp-abstract`` compares them with eco2's. On the lp layout L5 of run
@@ -512,7 +506,7 @@ in size and in all 191 pins with their shapes and layers, the pin order is
 the same, and both constraint files of each read alone without warnings.
 Table 11 gives what changes for chip integration.
 
-.. list-table:: Table 11. eco2 and lp views, run 021
+.. list-table:: Table 11. eco2 (run 016) and lp (L5) views, run 021
    :header-rows: 1
    :widths: 46 27 27
 
