@@ -55,4 +55,11 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 020   2ac4783   14       sign-off       0         0         +0.095      0         0      1,168,380    SO19, eco2 of run 016: SIGNOFF PASS, +0.175
 021   5ace38d   14       hand-off       n/a       n/a       +0.017 ff   n/a       n/a    n/a          eco2 of run 016 and lp L5: abstracts equal
 022   a68a9c7   14       sign-off       0         0         +0.076      0         0      n/a          SO20, lp L5: SIGNOFF PASS, 113.29 mW
+023   ac19cc5   14       routed timing  0         0         +0.093 ff   0         0      n/a          base L1: clk_reg insertion 0.812 ns at tt
+023   ff4b831   14       ECO layouts    0         0         +0.093 ff   0         0      n/a          routed check times all: eco2 -0.106 to +0.168
+023   fd5a3df   14       sign-off       0         0         +0.067      0         0      1,174,970    SO21, base L2: FAIL clocks (163 ps at tt)
+023   f79f1ae   14       ECO layouts    0         0         +0.098 ff   0         0      n/a          base L3, SRAM leaves sized; eco1, eco2 on it
+023   389b7aa   14       sign-off       0         0         +0.077      0         0      1,172,100    SO22, base L3: SIGNOFF PASS, +0.274
+023   389b7aa   14       sign-off       0         0         +0.078      0         0      1,175,030    SO23, eco2 on L3: SIGNOFF PASS, +0.199
+023   389b7aa   14       sign-off       0         0         +0.077      0         0      1,173,700    SO24, eco1 on L3: SIGNOFF PASS, +0.274
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================

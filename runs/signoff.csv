@@ -14,19 +14,19 @@ ilminster_corr-base,synth_cells,81658
 ilminster_corr-base,timed_endpoints,103179
 ilminster_corr-base,wire_length_um,4.9868e+06
 ilminster_corr-eco1,bench_block_cycles,4987
-ilminster_corr-eco1,cell_area_um2,1.16687e+06
+ilminster_corr-eco1,cell_area_um2,1.17366e+06
 ilminster_corr-eco1,core_area_um2,4.49453e+06
 ilminster_corr-eco1,die_area_um2,4.54231e+06
-ilminster_corr-eco1,excepted_endpoints,23534
+ilminster_corr-eco1,excepted_endpoints,23604
 ilminster_corr-eco1,exceptions,11
-ilminster_corr-eco1,hold_slack_ns,0.095814
+ilminster_corr-eco1,hold_slack_ns,0.077096
 ilminster_corr-eco1,max_delays_ns,9.62
 ilminster_corr-eco1,period_ns,9.62
-ilminster_corr-eco1,power_mw,220.514
-ilminster_corr-eco1,setup_slack_ns,0.382227
-ilminster_corr-eco1,synth_cells,82052
-ilminster_corr-eco1,timed_endpoints,102998
-ilminster_corr-eco1,wire_length_um,4.96955e+06
+ilminster_corr-eco1,power_mw,220.672
+ilminster_corr-eco1,setup_slack_ns,0.273594
+ilminster_corr-eco1,synth_cells,82095
+ilminster_corr-eco1,timed_endpoints,103179
+ilminster_corr-eco1,wire_length_um,4.99847e+06
 ilminster_corr-eco2,bench_block_cycles,4987
 ilminster_corr-eco2,cell_area_um2,1.17503e+06
 ilminster_corr-eco2,core_area_um2,4.49453e+06

@@ -7,66 +7,65 @@ groups replay each 1,024-sample block of 4-bit complex samples four times, one
 channel per pass, and serve 56 channels of GPS L1 C/A, BeiDou B1I, QZSS and
 SBAS. A partial-sum unit rotates the engines' sums by each channel's carrier
 phase, integrates them coherently and emits tap powers and prompt dot and cross
-products as 64-bit records on a valid/ready stream. The block holds 81,615
-synthesized cells and eleven SRAM macros, and is implemented flat as the level
-`ilminster_corr`.
+products as 64-bit records on a valid/ready stream. The block holds 81,569
+cells after layout repair (81,658 after synthesis) and eleven SRAM macros, and
+is implemented flat as the level `ilminster_corr`.
 
 ![Routed layout](doc/images/layout.png)
 
 The picture (written by flow/picture.py from the routed GDS of the base
-revision, commit 0541c58, run SO5, the layout that runs 010, 011 and 015
-rebuilt byte for byte and that both ECOs are laid on) shows
-group A's five SRAMs in the north row, group B's in the south row, the
-result buffer at the east end of the middle band, and the routed logic
-between them.
+revision's layout L3 of run 023, commit f79f1ae, routed DEF ba05a31f...,
+which both ECOs are laid on) shows group A's five SRAMs in the north row,
+group B's in the south row, the result buffer at the east end of the middle
+band, and the routed logic between them.
 
 The low-power revision lp keeps eco2's function, outline, pins, SRAMs and
 constraints, and gates the clocks of its enable registers and SRAMs. Its
-first layouts (run 019) draw 113.29 mW on the workload against eco2's
-220.68 mW. The picture below was written by flow/picture.py from the routed
-GDS of lp's layout L5 (commit 6fd0dc1), which its recorded sign-off run
-SO20 passed (run 022).
+layout L5 (run 019) drew 113.29 mW on the workload against eco2's 220.68 mW,
+and its recorded sign-off run SO20 passed (run 022). Both are of the RTL
+before the repairs of run 023 and have not been made again since. The
+picture below was written by flow/picture.py from the routed GDS of L5
+(commit 6fd0dc1).
 
 ![Routed layout of lp](doc/images/layout_lp.png)
 
 Targets and results
 -------------------
 
-The table compares the specification's targets with the measured figures.
-The base revision's figures come from its release run SO16 (release 1.1,
-commit 058e7a1, run 015), whose routed DEF is byte for byte that of SO5 and
-of release 1.0. The eco2 figures come from SO19, the recorded run, at commit 2ac4783, of
-the eco2 layout of run 016 (routed DEF 11422433...), which places ECO 2's
-new registers by their paths (run 020). The
-flow's own figures come from the same layouts but from the router's
-extraction, which gives about 10% more wire capacitance than the sign-off
-command's, so the flow reads long-wire paths as slower (run 013).
+The table compares the specification's targets with the measured figures of
+the layouts of run 023, which carry the repaired RTL. The base figures come
+from its recorded sign-off run SO22 at commit 389b7aa and the eco2 figures
+from SO23 at commit 389b7aa. The flow's own figures come from the same
+layouts but from the router's extraction, which gives about 10% more wire
+capacitance than the sign-off command's, so the flow reads long-wire paths
+as slower (run 013).
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.382 ns | SO16 slack | met; worst +0.175 ns | SO19 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.096 ns | SO16 slack | met; worst +0.095 ns | SO19 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst +4.576 ns (reset recovery) | SO16 slack | met; worst +3.771 ns | SO19 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO16 sdc, clocks, slack | same constraints | SO19 sdc |
-| Utilization at the fixed outline | 54% | 54.0% at start, 63.2% routed | floorplan and utilization checks | 63.3% routed, same outline and pins | utilization check; SO19 frozen |
-| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 221 mW | SO16 ir | 0.51% (9.2 mV) at 221 mW | SO19 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO16 bench | 4,987 cycles | SO19 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,615 cells at ENGINES = 14 | SO16 size | 82,009 cells | SO19 size |
-| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.924 ns at ss | flow | 0.617 ns left after ECO 1 (0.302 ns in the flow) | SO14 (014) |
-| ECO room: density within 50 um of the sites | below 60% | 50.5%, 51.9%, 56.1% | `make eco-density` | | |
-| ECO room: spare clock sinks by the blanking logic | at least 10 | 262 | `make eco-density` | ECO 2's four counter flops use its leaves; its field and status bit sit by the register port | 016 |
-| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 209 cells with buffers; ECO 2: 38 gates and 9 flops, 190 cells with buffers | 014, 016 |
-| Cells moved or resized by each ECO | at most 300 | | | 0 (ECO 1); 4 resized, none moved or removed (ECO 2) | SO17, SO19 frozen |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | SO16 coverage | 99.1% lines, 98.6% branches | SO19 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 mutants | 30 of 30, 20 of 20 in control | SO19 mutants |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.274 ns | SO22 slack | met; worst +0.199 ns | SO23 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.077 ns | SO22 slack | met; worst +0.078 ns | SO23 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +2.468 ns | SO22 slack | met; worst +2.458 ns | SO23 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO22 sdc, clocks, slack | same constraints | SO23 sdc |
+| Utilization at the fixed outline | 54% | 54.2% at start, 59.9% placed | floorplan and utilization checks | same outline and pins | utilization check; SO23 frozen |
+| Static IR drop per rail | 3% | 0.52% (9.3 mV) at 221 mW | SO22 ir | 0.52% (9.3 mV) at 221 mW | SO23 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO22 bench | 4,987 cycles | SO23 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 81,569 cells at ENGINES = 14 | SO22 size | 81,947 cells | SO23 size |
+| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.813 ns at ss | flow, run 023 | 0.140 ns left in the flow after both ECOs | run 023 |
+| ECO room: density within 50 um of the sites | below 60% | 48.1%, 52.9%, 57.3% | `make eco-density` in SO22's call | | |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 216 | `make eco-density` in SO22's call | ECO 2's four counter flops use its leaves; its field and status bit sit by the register port | run 023 |
+| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 183 cells with buffers; ECO 2: 45 cells placed by the change, 9 of them flops, 157 cells with buffers | run 023 |
+| Cells moved or resized by each ECO | at most 300 | | | 33 by ECO 1 (31 resized and 2 moved on the partial-sum loop), 2 more resized by ECO 2 | SO23 frozen, run 023 |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | SO22 coverage | 99.2% lines, 98.8% branches | SO23 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO22 mutants | 30 of 30, 20 of 20 in control | SO23 mutants |
 
 The next table gives the figures of lp's layout L5 (run 019, commit
-6fd0dc1): timing from the flow's routed timing, power from the sign-off
-command's power group alone, and the clock tree from the skew check. Its
-recorded sign-off run SO20 gave SIGNOFF PASS with 113.29 mW, setup +0.406 ns
-at ss and hold +0.076 ns at ff (run 022).
+6fd0dc1), on the RTL before the repairs: timing from the flow's routed
+timing, power from the sign-off command's power group alone, and the clock
+tree from the skew check. Its recorded sign-off run SO20 gave SIGNOFF PASS
+with 113.29 mW, setup +0.406 ns at ss and hold +0.076 ns at ff (run 022).
+The eco2 column is eco2's layout of run 016, also before the repairs.
 
-| Figure | Aim | lp, layout L5 | eco2 |
+| Figure | Aim | lp, layout L5 | eco2, run 016 |
 |---|---|---|---|
 | Workload power at tt | at most 190 mW | 113.29 mW | 220.68 mW (SO19) |
 | Setup at ss, flow | met | +0.200 ns | +0.152 ns (run 016) |
@@ -82,68 +81,62 @@ The frozen outline is core 2,678.12 x 1,678.24 um and die 2,689.16 x
 1,689.12 um (4.542 mm2), derived at commit 742492f from the measured cell
 area at 54% starting utilization and 1.6:1. Figures that involve the SRAMs
 rest on the kit's typical-only view and are estimates, as are power and IR
-drop, and the SRAM clock pins see 0.09 to 0.31 ns of rising slew in
-sign-off, beyond the view's 0.04 ns tables (run 015). The locked limits'
-166,000 cells are a ceiling at twice the planned size, because synthesis
-settings alone move the count by about half, and the size row still reports
-against the specification's planned 83,000.
+drop, and the SRAM clock pins see 0.104 to 0.254 ns of slew over the three
+corners in the skew check on the base layout of run 023, beyond the view's
+0.04 ns tables. The locked limits' 166,000 cells are a ceiling at twice the
+planned size, because synthesis settings alone move the count by about half,
+and the size row still reports against the specification's planned 83,000.
 
 What is closed and what is open
 -------------------------------
 
-Release 1.1 is commit 058e7a1, which the repository holds without a tag
-(release 1.0 was commit 549bbf5). From a clean clone of it, beside the
-locked limits, one `make -k signoff SIGNOFF_MODE=--release` call rebuilt
-the base layout to GDS, laid both ECOs onto it, ran every own check and
-gave SIGNOFF PASS in the release runs of base (SO16), eco1 (SO17) and eco2
-(SO18), and a second clean clone built and checked the hand-off views of
-base and eco2 (run 015). All three routed DEFs equal those of their
-records byte for byte.
+Three function defects of the RTL that every revision shares were repaired
+(run 023, specification sections 2.3 to 2.5, interface specification Table
+8): lowering a channel's integration length during an open integration left
+the channel without records, a write that the core performed just before a
+core reset could be acknowledged with the core in reset and lost, and
+sustained time marks let the engines load pass and epoch dumps over ones
+that the partial-sum pipeline had not taken. The testbench holds a test of
+each, which fails on the RTL before its repair, and the reference model
+holds one of the length rule. The ECO margin file is now an input of every
+stage that reads it.
 
-Release 1.1 lays both ECOs from their added logic alone, on the same base
-database (run 014): ECO 1 creates 209 cells and changes no existing cell,
-ECO 2 creates 221 cells, 9 of them flops, and resizes 7. Their frozen
-tables come from the change records that the layout stage writes, and the
-generator fails on any change outside them. The testbench catches every
-mutant in all three revisions (run 012).
+The repairs were taken into a new layout of every delivered revision: the
+base was laid out again by the whole flow from the repaired RTL, with two
+changes to its tree step that the new layout needed (the clk_reg tree's
+drivers and the drivers of the leaves that take an SRAM clock pin are
+sized up), and ECO 1 and ECO 2 were laid onto it by the ECO stage from their
+added logic, as before. The ECO stage's routed check now times every
+register. No script or patch of the earlier layouts became unused. The
+recorded sign-off runs of the new layouts give SIGNOFF PASS for base (SO22),
+eco2 (SO23) and eco1 (SO24) (run 023). Their hand-off views were built
+in the working build and pass the abstract, constraint and pin-order checks.
 
-Since release 1.1, the ECO stage holds every existing cell off the ECO's
-paths in each repair round and fails on a change outside the list, the
-frozen table measures every moved cell against its reach, resized or not,
-and ECO 2's new registers are placed where their paths are shortest (run
-016). eco1's routed DEF stays 889d9231..., eco2's becomes 11422433..., and
-its recorded run SO19 gives SIGNOFF PASS with setup +0.175 ns at ss (run
-020). The base layout, rebuilt at commit a68a9c7, keeps its routed DEF
-89ddb201.... The cause of ECO 2's thin setup was not the distance of its
-registers: ECO 2 ORs the new field and status bit into the register read
-select at its last gate, on the base's worst path, so its two gates and
-their load, with the sizes that the unrestricted routed repair then gave
-that path, took eco2's worst setup at ss to +0.094 ns in SO18 (+0.021 ns in
-the flow). The new registers' distance from the register port cost buffers
-but no slack on that path (run 016).
-
-The lp revision (specification sections 9.2 and 9.3) is built from its own
-RTL by the whole flow, with its own tree step. Its layout L5 draws
-113.29 mW and passes every own check (run 019), and its recorded sign-off
-run SO20 gives SIGNOFF PASS (run 022).
+Release 1.1 is commit 058e7a1 (release 1.0 was commit 549bbf5), with the
+layouts before the repairs; its base routed DEF was 89ddb201... and its
+eco2 DEF e130d4cc.... The eco2 layout of run 016 (DEF 11422433..., SO19)
+and lp's layout L5 (SO20) are of the same RTL.
 
 Open:
 
-- lp is signed off by its recorded run SO20, but release 1.2 (one
-  clean-clone `make signoff` of all four revisions with release runs, and
-  the hand-off views of lp and of the new eco2 from a clean clone) is not
-  made. The views built in the working build (run 021) show
-  lp's abstract and pin order equal to eco2's, and the integration guide
-  gives what lp changes (section 11) and the new eco2 layout (Table 10).
-- One own check stands open in base, eco1 and eco2: the SRAM clock pins are
-  slower at the typical corner than the skew check allows (first weakness
-  below). It is listed in signoff/pending, so `make signoff` reports the
-  skew check as open and goes on. lp meets it.
+- No release has been made of the repaired RTL: its layouts have recorded
+  sign-off runs only, and its hand-off views come from the working build,
+  not a clean clone.
+- lp's RTL carries the repairs through its patches, and its function checks
+  run in CI, but its layout and sign-off (L5, SO20) are of the RTL before
+  them. A trial layout of lp on the repaired RTL, by the unchanged lp flow,
+  missed lp's own clock aims: clk_core insertion 3.764 ns at ss against
+  3.5 ns, SRAM clock-pin slew up to 0.119 ns at tt against 0.08 ns, and
+  clk_reg insertion 0.857 ns at tt against 0.81 ns (run 023).
+- One own check stands open in base, eco1 and eco2: 3 (base) or 4 (eco1,
+  eco2) of the 11 SRAM clock pins are slower at the typical corner than the
+  skew check allows (first weakness below). It is listed in signoff/pending, so `make signoff`
+  reports the skew check as open and goes on. lp's layout L5 met it.
 
 The weaknesses below stay.
 
 The base revision's own checks are the X check after reset, the scan shift
-through all eight chains of 2,448 flops, skew and insertion delay over every
+through all eight chains of 2,451 or 2,452 flops, skew and insertion delay over every
 flop and SRAM clock pin (with the project's own limits, since the
 specification sets none, and the SRAM clock-pin slew held to 0.150 ns at tt
 and reported at every corner), the utilization, floorplan and routed-design
@@ -151,7 +144,9 @@ checks, the ECO room check and the partial-sum pipeline's unit testbench,
 which fires the same-address bypass that the block's own item order never
 reaches. The clock tree stays the tree builder's (run 007): trees with less
 insertion delay and clock power broke the sign-off command's 150 ps
-clock-pin slew at the typical corner.
+clock-pin slew at the typical corner. The tree step then sizes up the
+clk_reg tree's drivers and the drivers of the leaves that take an SRAM clock
+pin (run 023).
 
 ECO revisions: both ECOs are patches under eco/ with their specification,
 model and testbench runs, and an added-logic module with its connections to
@@ -162,24 +157,24 @@ scan shift, X, utilization, frozen-table and partial-sum unit checks, and
 the skew check but for the SRAM clock-pin slew at tt.
 ECO 2's four counter flops sit in the room kept by the capture unit's
 blanking logic, on the clk_core leaves there, and its field and status bit
-beside the register port (run 016).
+beside the register port (runs 016 and 023).
 
 Known weaknesses, written down and not hidden:
 
 - The SRAM clock pins miss the skew check's own limit of 0.150 ns at the
   typical corner in base, eco1 and eco2. The skew check at tt on the
-  routed base layout of release 1.1 (commit dcaae64) gives 0.127 to
-  0.194 ns at the eleven `clk0` pins, 9 of them over the limit, and the
-  sign-off runs give 0.122 to 0.190 ns of rising slew in all three
-  revisions (run 015). The sign-off command's own 150 ps limit counts flop
-  and latch pins only, so its runs pass.
+  base layout of run 023 gives 0.136 to 0.167 ns at the eleven `clk0`
+  pins, 3 of them over the limit (4 in eco1 and eco2). The sign-off command's own 150 ps limit
+  counts flop and latch pins only, so its runs pass.
 - ECO 1's clamp needs one gate for each of the 128 partial-sum register
   inputs, so it is 152 gates against the estimate of 80, which is about
-  what one of the two pipelines takes. ECO 2 creates 190 cells, 140 of
-  them buffers and inverters (run 016).
-- ECO 2's read of the new field and bit lengthens the base's worst path,
-  the register read select, which keeps +0.175 ns at ss in sign-off (SO19)
-  and +0.152 ns in the flow's routed timing (run 016).
+  what one of the two pipelines takes. Its routed repair resizes 31 cells
+  and moves 2 on the partial-sum loop, and leaves that loop +0.155 ns in
+  the flow (run 023).
+- The base's worst setup paths at ss are thin in the flow's routed timing:
+  +0.058 ns on a phase-rotator product register in base, +0.058 ns in eco1
+  and +0.066 ns in eco2 (run 023), against +0.274 ns in base's sign-off
+  (SO22).
 - lp's engine bank gates stand beside the engines at group level, because
   the testbench counts every clock-gate cell inside an engine as one of its
   14 engine and 70 tap gates. A hand-made change that drops `enable_rise`
@@ -188,18 +183,30 @@ Known weaknesses, written down and not hidden:
   sdlclkp_4, and lp's clk_reg tree inserts 0.808 ns at tt against the skew
   check's 0.81 ns (run 019).
 - The tree step of base and the ECOs bounds skew with an option of the
-  router's own (`-max_skew`), which OpenROAD's tree builder lacks. It stays,
-  since the base layout must not change; lp's tree step uses OpenROAD's
-  options only.
+  router's own (`-max_skew`), which OpenROAD's tree builder lacks. It was
+  kept when the base was laid out again in run 023, so that the tree
+  differs from the signed-off one only by the driver sizes; lp's tree step
+  uses OpenROAD's options only.
 - The sign-off command's mutants cannot reach the partial-sum unit
   testbench, which stands in for the bypass (`make test-psum-unit`). The
   clock-gate edge counts that catch two of the former survivors run on the
   RTL only, since gate-level simulation takes the clock gate from its
   library (run 012).
 - The ports' minimum input delays of 0 leave little hold slack at ff:
-  the hand-off views of release 1.1 give 0.014 ns from `reg_addr[4]` in
-  base and eco2 (`make handoff-hold`, run 015), and the chip must not let
-  an input change before the block's mean clock arrival.
+  the hand-off views of the layouts of run 023 give 0.013 ns from
+  `reg_wdata[9]` in base and 0.014 ns in eco2 (`make handoff-hold`), and
+  the chip must not let an input change before the block's mean clock
+  arrival.
+- The mark_lost test expects exactly which marks of a burst two cycles
+  apart are lost, from this design's merge taking one mark every four
+  cycles while the result buffer is read. A merge that took marks faster,
+  within the specification, would fail it until its list is changed. The
+  testbench's global check fails on `reg_ack` at 1 at any time of a core
+  reset, which is stricter than the interface specification's Table 8.
+- The scheduler holds the samples while an engine with a waiting epoch
+  dump is within four chips of its next epoch. The testbench's burst test
+  passes with three chips and fails with two, so the margin is one chip
+  (run 023).
 - The equivalence check treats unknowns of the RTL as free, and proves the
   ECO netlists against their revision's synthesis, which is proved against
   the RTL (tools/README.rst).
@@ -214,7 +221,8 @@ The test command is
 which runs the model's unit tests, the document build, the own checks' unit
 tests (floorplan, route, X, scan, skew, utilization, ECO room, ECO change
 count, ECO patch and frozen table, revision tree, power breakdown, abstract
-and constraint checks), the X check, the partial-sum unit testbench in both
+and constraint checks, and the check that every flow stage's stamp lists the
+files its scripts read), the X check, the partial-sum unit testbench in both
 simulators with its bypass mutants, the sign-off command's function checks
 (lock, design, bench, coverage, mutants), the function steps of both ECO
 revisions (each revision's own testbench run fails on the RTL before it, the
