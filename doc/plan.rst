@@ -163,9 +163,9 @@ For each sample n of a pass the engine performs these steps in order:
    contribution is x_t = (code·wi, code·wq).
 4. The epoch flag e_n is 1 when epoch mode is set and K, as held before this
    sample, equals 1. The prompt then sees the first chip of a new code epoch.
-5. Each tap has 16-bit I and Q accumulators. If e_n is 1, the epoch dump
-   register takes the accumulator value before this sample and the
-   accumulator restarts at x_t. Otherwise the accumulator adds x_t. At
+5. Each tap has 16-bit I and Q accumulators. If e_n is 1, the next of the
+   engine's two epoch dump slots takes the accumulator value before this
+   sample and the accumulator restarts at x_t. Otherwise the accumulator adds x_t. At
    n = 1023 the pass dump register takes the new accumulator value and the
    accumulator clears.
 6. The state advances. P becomes P + f_k mod 2^32, with a carry when the sum
@@ -190,18 +190,28 @@ the group's engines in order, one per cycle unless held back. After the last
 sample of pass 3 the group stays busy until the partial-sum unit has taken all
 dumps of the block, then returns to idle.
 
-The partial-sum unit normally takes the dumps of a pass while the next pass
-runs, and it may fall further behind when the result stream is slow or time
-marks take the merge. An engine never loads a dump while its previous one of
-the same kind waits, so the scheduler holds the broadcast back as follows:
+Each engine holds one pass dump and two epoch dump slots. The epoch dumps
+fill the slots in turn and leave them in the same order. The partial-sum unit
+normally takes the dumps of a pass while the next pass runs. It falls further
+behind only when time marks take the merge, since the records of an
+integration end must leave before the next end is taken. A slow result
+stream holds nothing back: the result buffer keeps taking records and drops
+those it has no room for (interface specification, Table 9). An engine never
+loads a dump over one that waits, so the scheduler holds the broadcast back
+as follows:
 
 * The last sample of a pass waits while any engine of the group holds a pass
-  dump.
-* While an engine holds an epoch dump, the samples wait from the point where
-  that engine's next epoch is near, which is while K is above 0 or G1 is
-  within four chips of its last state. The epoch is then at least eight
+  dump. A burst of time marks that takes the merge for most of a pass makes
+  this hold.
+* While both of an engine's epoch slots wait, the samples wait from the point
+  where that engine's next epoch is near, which is while K is above 0 or G1
+  is within four chips of its last state. The epoch is then at least eight
   samples ahead, which covers the samples already on their way to the
-  engines.
+  engines. While f_k keeps within its limit for epoch mode (interface
+  specification, Table 7), a pass holds at most one epoch, and this hold
+  never acts: the pipeline takes an engine's epoch dumps before its pass
+  dump, which leaves before the last sample of the next pass, so when an
+  epoch comes only the epoch of the pass before can still wait.
 
 The group then takes longer for the block, and a block ready that comes
 meanwhile is skipped (interface specification, section 9).
@@ -233,7 +243,8 @@ holds the partial sum of tap t (32 bits) and word gc·8 + 5 the previous
 prompt, as saturated operands sign-extended to 32 bits.
 
 The pipeline takes the dumps of engines 0 to GE-1 in order, and of one engine
-the epoch dump before the pass dump. Each dump is processed in three steps:
+its waiting epoch dumps, oldest first, before the pass dump. Each dump is
+processed in three steps:
 
 1. The sums (I, Q) of each tap are rotated by -θ. With k = θ[15:6],
    C = floor(2047·cos(2πk/1024) + 0.5) and S = floor(2047·sin(2πk/1024) +
@@ -374,7 +385,7 @@ synthesis.
      - 51,730
      - 65,800
      - carrier NCO and wipe-off, code NCO, generators, delay line, five
-       complex accumulators, two dump registers
+       complex accumulators, a pass dump register and two epoch dump slots
    * - Context scheduler
      - ``context_sched``
      - 2
@@ -472,8 +483,13 @@ integration in a pass, so pass 3 leaves at most 8·GE records per group, 56 at
 14 engines. The result buffer writes two words for each record and may read
 two for the stream on the same port, so a record can take four cycles, and
 the 112 records of both groups take 448 cycles. The budget holds while the
-stream takes records at this rate. A slower stream, or a long burst of time
-marks, holds the broadcast back (section 2.3) and lengthens the block.
+stream takes records at this rate. A slower stream lengthens nothing, since
+the result buffer then drops the records it has no room for, but a long
+burst of time marks holds the broadcast back (section 2.3) and lengthens the
+block. The epoch slots keep the budget when integrations end at the first
+and last samples of passes: the testbench's pass_edges test, in the epoch
+run, has every engine close an integration in each pass of a block with
+epochs on those samples, and the block leaves as fast as one without them.
 
 The testbench's workload run measures block_cycles, the longest time from the
 edge that takes the last sample of a block until the last record of the
@@ -1235,8 +1251,9 @@ saving is that of gating every bank of at least four bits that pays (section
 
 The engines' enable registers sit behind the engine gate, open in 58.7% of
 the cycles, and the tap dump words behind the tap gates, open in 47.3%.
-The tap pass and epoch dump words, 4,480 bits, load once a pass or at an
-epoch and draw 10.40 mW at their clock pins. The partial-sum channel state
+The tap pass and epoch dump words, 4,480 bits before the second epoch slot
+was added, load once a pass or at an epoch and drew 10.40 mW at their clock
+pins. The partial-sum channel state
 (theta, block count, integration count and previous-prompt flag, 1,568 bits)
 loads on 0.01% of its edges and draws 7.70 mW. Only the code NCO phase, the
 carrier phase and the delay line load on most of their edges (85% of the

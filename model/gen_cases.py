@@ -669,6 +669,67 @@ def case_burst_epoch(seed):
     return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
 
 
+def case_pass_edges(seed):
+    rng = random.Random(seed)
+    satellites = workload_sky(rng)
+    model = Correlator()
+    group_channels = model.group_channels
+    edge_block = 1
+
+    # Epoch channels of engines 4 to 6 by group channel: system, PRN, spacing and the
+    # sample of the edge block that takes the prompt epoch. Engine 4's epoch dumps wait
+    # behind the integrations that engines 0 to 3 close, past the engine's next swap.
+    edges = {
+        16: ("GPS", 5, 3, BLOCK_SAMPLES - 1),
+        17: ("B1I", 11, 4, 0),
+        18: ("GPS", 28, 2, BLOCK_SAMPLES - 1),
+        19: ("B1I", 26, 5, 0),
+        21: ("GPS", 9, 4, BLOCK_SAMPLES - 1),
+        22: ("B1I", 3, 3, 0),
+        24: ("GPS", 14, 5, BLOCK_SAMPLES - 1),
+        25: ("B1I", 8, 2, 0),
+        26: ("B1I", 19, 6, BLOCK_SAMPLES - 1),
+        27: ("GPS", 22, 8, 0),
+    }
+    paced = {}
+    for group_channel, (system_name, prn, _, position) in edges.items():
+        paced[group_channel] = paced_satellite(
+            system_name, prn, 20, edge_block * BLOCK_SAMPLES + position, amplitude_units(0.6),
+            rng.getrandbits(32), rng.uniform(-3000.0, 3000.0))
+
+    # Every other channel closes an integration at each of its pass dumps.
+    specs = []
+    for spec in workload_channels(rng, satellites, group_channels):
+        group_channel = spec.channel % group_channels
+        if group_channel in edges:
+            spacing = edges[group_channel][2]
+            specs.append(ChannelSpec(spec.channel, paced[group_channel], spacing=spacing, shift=5,
+                                     epoch_mode=1))
+        else:
+            specs.append(replace(spec, length=1))
+
+    blocks = 4
+    count = blocks * BLOCK_SAMPLES + TAIL_SAMPLES
+    samples = make_samples(satellites + list(paced.values()), count, rng, noise_lsb=2.0)
+    setup = setup_writes(model, specs, gain_ctrl_word(True, low=50, high=300))
+
+    epochs = {spec.channel: epoch_samples(spec, blocks * BLOCK_SAMPLES) for spec in specs
+              if spec.epoch_mode}
+    for channel, found in epochs.items():
+        position = edges[channel % group_channels][3]
+        if found != [edge_block * BLOCK_SAMPLES + position]:
+            raise SystemExit(f"pass_edges case: channel {channel} has epochs at {found}, "
+                             f"not at sample {position} of block {edge_block}")
+    notes = {
+        "description": "block mode with L = 1 on engines 0 to 3 and on passes 0 and 3 of "
+                       "engine 5, epoch mode at the real code rates on the rest, with epochs "
+                       f"at the first and last samples of the passes of block {edge_block}, so "
+                       "that each engine closes an integration in every pass of that block",
+        "epochs": "; ".join(f"ch{channel}: {found[0]}" for channel, found in epochs.items()),
+    }
+    return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
+
+
 def case_bypass(seed):
     rng = random.Random(seed)
     satellites = sky(rng, [("GPS", 1, 800.0, 1.0), ("B1I", 6, -1300.0, 0.9), ("GPS", 7, 2100.0, 0.9),
@@ -712,6 +773,7 @@ CASES = {
     "blank_gain": (case_blank_gain, 37),
     "burst": (case_burst, 11),
     "burst_epoch": (case_burst_epoch, 61),
+    "pass_edges": (case_pass_edges, 67),
     "load": (case_load, 41),
     "lower_length": (case_lower_length, 43),
     "reset": (case_reset, 11),

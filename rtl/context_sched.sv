@@ -50,6 +50,7 @@ module context_sched #(
 
   input  logic [GE-1:0]       dump_full,
   input  logic [GE-1:0]       epoch_full,
+  input  logic [GE-1:0]       epoch_slots_full,
   input  logic [GE-1:0]       epoch_near,
   input  logic [4*GE-1:0]     chan_en,
 
@@ -98,6 +99,7 @@ module context_sched #(
   logic [15:0]    block_count;
   logic [GE-1:0]  dump_full_q;
   logic [GE-1:0]  epoch_full_q;
+  logic [GE-1:0]  epoch_slots_full_q;
   logic [GE-1:0]  epoch_near_q;
 
   // No port of its own: the testbench probes it for the block time.
@@ -116,23 +118,26 @@ module context_sched #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_full_q  <= '0;
-      epoch_full_q <= '0;
-      epoch_near_q <= '0;
+      dump_full_q        <= '0;
+      epoch_full_q       <= '0;
+      epoch_slots_full_q <= '0;
+      epoch_near_q       <= '0;
     end else begin
-      dump_full_q  <= dump_full;
-      epoch_full_q <= epoch_full;
-      epoch_near_q <= epoch_near;
+      dump_full_q        <= dump_full;
+      epoch_full_q       <= epoch_full;
+      epoch_slots_full_q <= epoch_slots_full;
+      epoch_near_q       <= epoch_near;
     end
   end
 
   // An engine must not load a dump over one that still waits, and the
   // partial-sum pipeline may fall a pass or more behind. The pass dump comes
   // with the last sample, which is held back while any pass dump waits. While
-  // an engine's epoch dump waits, the samples are held back once its next
-  // epoch is near, early enough to cover the samples already on their way.
+  // both of an engine's epoch dump slots wait, the samples are held back once
+  // its next epoch is near, early enough to cover the samples already on
+  // their way.
   assign last_held  = (sample == 10'd1023) && (dump_full_q != '0);
-  assign epoch_held = (epoch_full_q & epoch_near_q) != '0;
+  assign epoch_held = (epoch_slots_full_q & epoch_near_q) != '0;
   assign feeding    = (state == PASS) && !last_held && !epoch_held;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -25,6 +25,7 @@ module corr_engine (
 
   output logic        dump_full,
   output logic        epoch_full,
+  output logic        epoch_slots_full,
   input  logic        dump_rd_sel,
   input  logic        dump_rd_epoch,
   input  logic [2:0]  dump_rd_word,
@@ -255,6 +256,8 @@ module corr_engine (
   logic        pass_dump;
   logic [31:0] pass_word  [5];
   logic [31:0] epoch_word [5];
+  logic        epoch_write_slot;
+  logic        epoch_read_slot;
 
   assign pass_dump = tap_last & channel_enable;
 
@@ -267,6 +270,8 @@ module corr_engine (
       .epoch      (tap_epoch),
       .last       (tap_last),
       .pass_dump  (pass_dump),
+      .epoch_slot (epoch_write_slot),
+      .read_slot  (epoch_read_slot),
       .term_i     (term_i[t]),
       .term_q     (term_q[t]),
       .pass_word  (pass_word[t]),
@@ -282,6 +287,8 @@ module corr_engine (
   // carrier frequency, which is the end phase.
   logic [15:0] pass_end_phase;
   logic [14:0] pass_meta;
+  logic [13:0] epoch_meta0;
+  logic [13:0] epoch_meta1;
   logic [13:0] epoch_meta;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -296,11 +303,21 @@ module corr_engine (
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_meta <= '0;
-    end else if (tap_epoch) begin
-      epoch_meta <= {channel, length, product_shift};
+      epoch_meta0 <= '0;
+    end else if (tap_epoch && !epoch_write_slot) begin
+      epoch_meta0 <= {channel, length, product_shift};
     end
   end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_meta1 <= '0;
+    end else if (tap_epoch && epoch_write_slot) begin
+      epoch_meta1 <= {channel, length, product_shift};
+    end
+  end
+
+  assign epoch_meta = epoch_read_slot ? epoch_meta1 : epoch_meta0;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,15 +329,38 @@ module corr_engine (
     end
   end
 
+  // The epoch dumps fill the two slots in turn and leave in the same order.
+  // A slot is released when the partial-sum pipeline has taken it. The
+  // scheduler holds the samples before an epoch while both slots wait.
+  logic [1:0] epoch_slot_full;
+  logic       epoch_release;
+
+  assign epoch_release = dump_rd_sel & dump_release & dump_rd_epoch;
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_full <= 1'b0;
-    end else if (tap_epoch) begin
-      epoch_full <= 1'b1;
-    end else if (dump_rd_sel && dump_release && dump_rd_epoch) begin
-      epoch_full <= 1'b0;
+      epoch_write_slot <= 1'b0;
+      epoch_read_slot  <= 1'b0;
+      epoch_slot_full  <= '0;
+    end else begin
+      if (tap_epoch) begin
+        epoch_write_slot <= ~epoch_write_slot;
+      end
+      if (epoch_release) begin
+        epoch_read_slot <= ~epoch_read_slot;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (tap_epoch && epoch_write_slot == 1'(k)) begin
+          epoch_slot_full[k] <= 1'b1;
+        end else if (epoch_release && epoch_read_slot == 1'(k)) begin
+          epoch_slot_full[k] <= 1'b0;
+        end
+      end
     end
   end
+
+  assign epoch_full       = |epoch_slot_full;
+  assign epoch_slots_full = &epoch_slot_full;
 
   // --------------------------------------------------------------------------
   // Read ports

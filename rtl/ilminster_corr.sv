@@ -194,6 +194,7 @@ module ilminster_corr #(
 
   logic [GE-1:0]        dump_full   [2];
   logic [GE-1:0]        epoch_full  [2];
+  logic [GE-1:0]        epoch_slots_full [2];
   logic [GE-1:0]        dump_rd_sel [2];
   logic                 dump_rd_epoch [2];
   logic [2:0]           dump_rd_word  [2];
@@ -319,6 +320,7 @@ module ilminster_corr #(
       .active             (active),
       .dump_full          (dump_full[g]),
       .epoch_full         (epoch_full[g]),
+      .epoch_slots_full   (epoch_slots_full[g]),
       .epoch_near         (epoch_near[g]),
       .chan_en            (chan_en[g]),
       .acc_req            (acc_req[g]),
@@ -353,6 +355,7 @@ module ilminster_corr #(
         .active        (active),
         .dump_full     (dump_full[g][e]),
         .epoch_full    (epoch_full[g][e]),
+        .epoch_slots_full (epoch_slots_full[g][e]),
         .dump_rd_sel   (dump_rd_sel[g][e]),
         .dump_rd_epoch (dump_rd_epoch[g]),
         .dump_rd_word  (dump_rd_word[g]),

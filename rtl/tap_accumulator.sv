@@ -10,6 +10,8 @@ module tap_accumulator (
   input  logic              epoch,
   input  logic              last,
   input  logic              pass_dump,
+  input  logic              epoch_slot,
+  input  logic              read_slot,
   input  logic signed [5:0] term_i,
   input  logic signed [5:0] term_q,
   output logic [31:0]       pass_word,
@@ -68,12 +70,28 @@ module tap_accumulator (
     end
   end
 
+  // Two epoch dump slots, written in turn (epoch_slot) and read in the same
+  // order (read_slot), so that an epoch dump can wait in one while the next
+  // epoch of the engine fills the other.
+  logic [31:0] epoch_slot0;
+  logic [31:0] epoch_slot1;
+
   always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_word <= '0;
-    end else if (epoch) begin
-      epoch_word <= {acc_i, acc_q};
+      epoch_slot0 <= '0;
+    end else if (epoch && !epoch_slot) begin
+      epoch_slot0 <= {acc_i, acc_q};
     end
   end
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_slot1 <= '0;
+    end else if (epoch && epoch_slot) begin
+      epoch_slot1 <= {acc_i, acc_q};
+    end
+  end
+
+  assign epoch_word = read_slot ? epoch_slot1 : epoch_slot0;
 
 endmodule

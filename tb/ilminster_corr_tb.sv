@@ -2121,6 +2121,73 @@ module ilminster_corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: epoch dumps at the pass edges
+  // --------------------------------------------------------------------------
+
+  // Block of the pass_edges case whose code epochs fall on the first and last samples of passes
+  localparam int EDGE_BLOCK = 1;
+
+  // Cycles from the last sample of a block to the last record of its one-block integrations
+  function automatic longint block_out_cycles(input int block);
+    longint done;
+    int     index;
+
+    done = 0;
+    for (int channel = 0; channel < channels; channel++) begin
+      index = RECORD_KINDS * (block + 1) - 1;
+      if (channel_length(channel) == 1 && index < got[channel] && leave_cycle[first_record[channel] + index] > done) begin
+        done = leave_cycle[first_record[channel] + index];
+      end
+    end
+    return done == 0 ? 0 : done - block_end_cycle[block];
+  endfunction
+
+  // Every engine closes an integration in each pass of the edge block, and the last engine's epoch
+  // dumps wait behind the others at the start of passes 1 to 3. The broadcast must not be held so
+  // long that the groups are still busy when the next block is complete.
+  task automatic test_pass_edges();
+    logic [31:0] overrun;
+    longint      plain_cycles;
+    longint      edge_cycles;
+
+    // The test follows others in its run, so it takes its own allowance of
+    // the watchdog, about twice its length.
+    watchdog_cycles = cycle + 60_000;
+    bring_up();
+    load_case("pass_edges");
+    apply_setup();
+    if (!run_on) begin
+      start_run();
+    end
+    board_on     = 1'b1;
+    ready_mode   = READY_HIGH;
+    overrun      = 32'h0;
+    feeding_done = 1'b0;
+
+    // OVERRUN is polled while the samples go in, so that the block skipped can be named.
+    fork
+      begin
+        feed(0, sample_total, PACE_NOMINAL);
+        feeding_done = 1'b1;
+      end
+      while (!feeding_done && overrun == 32'h0) begin
+        reg_read(REG_OVERRUN, overrun);
+        if (overrun != 32'h0) begin
+          fail($sformatf("pass_edges: OVERRUN reads %08h as block %0d comes in, so it is skipped: the epoch dumps at the pass edges of block %0d held the broadcast too long",
+                         overrun, case_taken / BLOCK - 1, EDGE_BLOCK));
+        end
+      end
+    join
+
+    finish_records("pass_edges");
+    plain_cycles = block_out_cycles(EDGE_BLOCK - 1);
+    edge_cycles  = block_out_cycles(EDGE_BLOCK);
+    $display("pass_edges: block %0d out %0d cycles after its last sample, block %0d %0d, so the broadcast was held about %0d cycles",
+             EDGE_BLOCK - 1, plain_cycles, EDGE_BLOCK, edge_cycles, edge_cycles - plain_cycles);
+    final_counters("pass_edges at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
 
@@ -2181,13 +2248,14 @@ module ilminster_corr_tb;
       "blank_gain":   test_blank_gain();
       "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); clear_bench_state(); test_mark_lost(); end
       "overflow":     test_overflow();
-      "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); end
+      "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); clear_bench_state(); test_pass_edges(); end
       "load_slot":    test_load_slot();
       "bypass_code0": test_bypass_code0();
       "reset_ack":    test_reset_ack();
       "mark_burst":   test_mark_burst();
       "lower_length": test_lower_length();
       "mark_lost":    test_mark_lost();
+      "pass_edges":   test_pass_edges();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -143,11 +143,16 @@ module engine_probe;
   // Dump meta and flags
   enable_count #("pass_end_phase", 1, "pass_dump") u_pass_end_phase (corr_engine.engine_clk, corr_engine.pass_dump);
   enable_count #("pass_meta", 1, "pass_dump")      u_pass_meta      (corr_engine.engine_clk, corr_engine.pass_dump);
-  enable_count #("epoch_meta", 1)                  u_epoch_meta     (corr_engine.engine_clk, corr_engine.tap_epoch);
+  enable_count #("epoch_meta0", 1)                 u_epoch_meta0    (corr_engine.engine_clk,
+                                                                     corr_engine.tap_epoch & !corr_engine.epoch_write_slot);
+  enable_count #("epoch_meta1", 1)                 u_epoch_meta1    (corr_engine.engine_clk,
+                                                                     corr_engine.tap_epoch & corr_engine.epoch_write_slot);
   enable_count #("dump_full", 1)                   u_dump_full      (corr_engine.engine_clk,
                                                                      corr_engine.pass_dump | release_pass);
-  enable_count #("epoch_full", 1)                  u_epoch_full     (corr_engine.engine_clk,
-                                                                     corr_engine.tap_epoch | release_epoch);
+  enable_count #("epoch_slot_full", 1)             u_epoch_slot_full (corr_engine.engine_clk,
+                                                                      corr_engine.tap_epoch | release_epoch);
+  enable_count #("epoch_write_slot", 1)            u_epoch_write_slot (corr_engine.engine_clk, corr_engine.tap_epoch);
+  enable_count #("epoch_read_slot", 1)             u_epoch_read_slot  (corr_engine.engine_clk, release_epoch);
 
   // Read ports, on the free clock. The dump read register has no enable
   // and needs its clock only while selected or while it still holds a word
@@ -161,7 +166,10 @@ endmodule
 module tap_probe;
 
   enable_count #("pass_word", 1)  u_pass_word  (tap_accumulator.tap_clk, tap_accumulator.pass_dump);
-  enable_count #("epoch_word", 1) u_epoch_word (tap_accumulator.tap_clk, tap_accumulator.epoch);
+  enable_count #("epoch_slot0", 1) u_epoch_slot0 (tap_accumulator.tap_clk,
+                                                 tap_accumulator.epoch & !tap_accumulator.epoch_slot);
+  enable_count #("epoch_slot1", 1) u_epoch_slot1 (tap_accumulator.tap_clk,
+                                                 tap_accumulator.epoch & tap_accumulator.epoch_slot);
 
 endmodule
 
