@@ -244,10 +244,14 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_report_
 # ----------------------------------------------------------------------------
 
 # Detailed routes came out up to 0.2 ns slower and a third worse in slew
-# than the global routes, so repair keeps that much in hand.
+# than the global routes, so repair keeps that much in hand. By default
+# repair spends at most 3 % of area for 1 % of the period, and it stopped
+# short of the margin on the product unit's multiplier, whose detailed
+# routes then missed by 0.26 ns at ss. Up to 20 % lets it keep the margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 600
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement
