@@ -215,9 +215,15 @@ picture: gds
 # Checks
 # ----------------------------------------------------------------------------
 
+# A miss that the pending list holds leaves the check open (status 3), as
+# for the skew check.
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --start-def $(LAYOUT_DIR)/2_scan.def \
-	  --plan $(LAYOUT_DIR)/floorplan_plan.tcl --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(FLOORPLAN_CHECK_ARGS)
+	@python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --start-def $(LAYOUT_DIR)/2_scan.def \
+	  --plan $(LAYOUT_DIR)/floorplan_plan.tcl --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  --pending signoff/pending $(FLOORPLAN_CHECK_ARGS); \
+	status=$$?; \
+	if [ $$status -eq 3 ]; then echo "check-floorplan: OPEN (listed in signoff/pending)"; \
+	else exit $$status; fi
 
 test-floorplan-check:
 	python3 -m unittest discover -s tests -p 'test_check_floorplan.py'
@@ -907,7 +913,7 @@ LP_ARGS_psum-unit     = PSUM_UNIT_ROOT=$(LP_TREE)/
 # cells give at that outline (49.2%, run 019), held between 47% and the
 # base's upper bound of 55%.
 LP_ARGS_check-route     = ROUTE_CHECK_ARGS="--tied-clocks *.u_macro/clk1"
-LP_ARGS_check-floorplan = FLOORPLAN_CHECK_ARGS="--start-utilization 47 55"
+LP_ARGS_check-floorplan = FLOORPLAN_CHECK_ARGS="--start-utilization 47 55 --name floorplan-lp"
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-function lp-handoff check-lp-abstract
 

@@ -234,8 +234,8 @@ class Check:
         self.misses = []
         self.notes = []
 
-    def miss(self, text):
-        self.misses.append(text)
+    def miss(self, text, item=None):
+        self.misses.append((item, text))
 
     def note(self, text):
         self.notes.append(text)
@@ -269,7 +269,8 @@ def check_utilization(check, design, masters, plan, low, high, label):
     utilization = 100.0 * cells / free
     check.note(f"{label} utilization {utilization:.1f} % ({cells:.0f} um2 of cells, {free:.0f} um2 free)")
     if not low <= utilization <= high:
-        check.miss(f"{label} utilization {utilization:.1f} % lies outside {low:g} to {high:g} %")
+        check.miss(f"{label} utilization {utilization:.1f} % lies outside {low:g} to {high:g} %",
+                   f"utilization/{label}")
 
 
 def is_filler(name, master):
@@ -511,6 +512,44 @@ def check_all(check, args, design, masters, plan):
 
 
 # ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+
+# A miss listed as 'NAME:ITEM  reason' in the pending list leaves the check
+# open (exit 3), and a row under which nothing fails is itself a miss.
+OPEN_STATUS = 3
+
+
+def read_pending(path, name):
+    rows = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        row_name, _, item = key.partition(":")
+        if row_name != name:
+            continue
+        if not item or len(reason.split()) < 3:
+            raise SystemExit(f"check_floorplan: {path}:{number}: {key} needs an item and a reason of three words or more")
+        rows.append((key, item))
+    return rows
+
+
+def sort_misses(misses, rows):
+    opened, failing = [], []
+    for item, text in misses:
+        key = next((key for key, listed in rows if item is not None and item == listed), None)
+        if key is None:
+            failing.append(text)
+        else:
+            opened.append((key, text))
+    for key, listed in rows:
+        if not any(item == listed for item, _ in misses):
+            failing.append(f"nothing fails under the pending row {key}: remove the row")
+    return opened, failing
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -526,6 +565,8 @@ def main():
     parser.add_argument("--placed-utilization", nargs=2, type=float, default=[0.0, 70.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--utilization-only", action="store_true",
                         help="judge only the utilization of the DEF, which may be placed or routed")
+    parser.add_argument("--pending", help="list of open items")
+    parser.add_argument("--name", default="floorplan-base", help="name of this check in the pending list")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -538,13 +579,20 @@ def main():
     else:
         check_all(check, args, design, masters, plan)
 
+    rows = read_pending(args.pending, args.name) if args.pending else []
+    opened, failing = sort_misses(check.misses, rows)
     for note in check.notes:
         print(f"check_floorplan: {note}")
-    for miss in check.misses:
+    for miss in failing:
         print(f"check_floorplan: MISS {miss}", file=sys.stderr)
-    if check.misses:
-        print(f"check_floorplan: {len(check.misses)} misses", file=sys.stderr)
+    for key, text in opened:
+        print(f"check_floorplan: OPEN {text} (pending {key})")
+    if failing:
+        print(f"check_floorplan: {len(failing)} misses", file=sys.stderr)
         return 1
+    if opened:
+        print(f"check_floorplan: OPEN, {len(opened)} misses listed as pending ({', '.join(k for k, _ in opened)})")
+        return OPEN_STATUS
     print("check_floorplan: all targets met")
     return 0
 

@@ -95,6 +95,40 @@ class CheckFloorplan(unittest.TestCase):
         result = run_check(CASE / "placed.def", self.settings, ["--placed-utilization", "50", "70"])
         self.assert_miss(result, "placed utilization 0.0 % lies outside 50 to 70 %")
 
+    # ------------------------------------------------------------------------
+    # Pending list
+    # ------------------------------------------------------------------------
+
+    def pending(self, text):
+        path = self.work / "pending"
+        path.write_text(text)
+        return ["--pending", str(path), "--name", "floorplan-test"]
+
+    def test_listed_miss_leaves_check_open(self):
+        extra = ["--placed-utilization", "50", "70"]
+        extra += self.pending("floorplan-test:utilization/placed  held open for this test\n")
+        result = run_check(CASE / "placed.def", self.settings, extra)
+        self.assertEqual(result.returncode, 3, result.stdout + result.stderr)
+        self.assertIn("OPEN placed utilization 0.0 % lies outside 50 to 70 % (pending floorplan-test:utilization/placed)",
+                      result.stdout)
+
+    def test_other_check_row_does_not_cover_miss(self):
+        extra = ["--placed-utilization", "50", "70"]
+        extra += self.pending("floorplan-other:utilization/placed  held open for another check\n")
+        self.assert_miss(run_check(CASE / "placed.def", self.settings, extra),
+                         "placed utilization 0.0 % lies outside 50 to 70 %")
+
+    def test_row_without_miss_fails(self):
+        extra = self.pending("floorplan-test:utilization/placed  held open for this test\n")
+        self.assert_miss(run_check(CASE / "placed.def", self.settings, extra),
+                         "nothing fails under the pending row floorplan-test:utilization/placed")
+
+    def test_unlisted_miss_fails_beside_listed_one(self):
+        extra = ["--placed-utilization", "50", "70"]
+        extra += self.pending("floorplan-test:utilization/placed  held open for this test\n")
+        self.settings.write_text("set_routing_layers -signal met1-met5\n")
+        self.assert_miss(run_check(CASE / "placed.def", self.settings, extra), "does not limit signals to met1 to met4")
+
 
 if __name__ == "__main__":
     unittest.main()
