@@ -116,11 +116,12 @@ proc layout_settings {} {
 # up to the next registers).
 # Each entry gives the site's kind, its register prefix and the free sites
 # kept beside each cell around it. The capture unit sits among the front-end
-# input buffers at the west edge and needs the wider padding.
+# input buffers and group A's engine 0 at the west edge and needs the widest
+# padding, four sites since the engines took their second epoch dump slots.
 set eco_sites {
   pipeline_a {loop   u_partial_sum.u_pipeline_a.ps_wdata_ 1}
   pipeline_b {loop   u_partial_sum.u_pipeline_b.ps_wdata_ 1}
-  capture    {fanout u_capture.fe_blank_q                2}
+  capture    {fanout u_capture.fe_blank_q                4}
 }
 set eco_window 50.0
 set eco_bin    10.0
