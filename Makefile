@@ -140,7 +140,7 @@ CORNER_SETTINGS := $(STAGE_SETTINGS) FAST_LIB=$(FAST_LIB)
 # before the clock trees are built. The base revision has none.
 export LAYOUT_SETTINGS ?=
 
-.PHONY: layout stitch cts route finish routed-timing gds picture check-route test-route-check
+.PHONY: layout stitch cts route route-repair finish routed-timing gds picture check-route test-route-check
 
 layout: gds routed-timing picture
 
@@ -162,11 +162,20 @@ route: cts
 	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
 	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_route.log flow/route.tcl
 
-finish: route
+# Slew repair on the extracted wires, where the detailed routes broke the
+# limit that the route stage kept on global routes
+route-repair: route
+	@$(STAMP) $(B)/stamps/route_repair.stamp \
+	  --inputs $(B)/stamps/route.stamp flow/setup.tcl flow/route_repair.tcl $(SDC_FILES) $(MARGIN_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS) \
+	  --settings $(CORNER_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	       $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
+	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_repair.log flow/route_repair.tcl
+
+finish: route-repair
 	@$(STAMP) $(B)/stamps/finish.stamp \
-	  --inputs $(B)/stamps/route.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
-	  --settings $(STAGE_SETTINGS) \
-	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
+	  --inputs $(B)/stamps/route_repair.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
+	  --settings $(STAGE_SETTINGS) FINISH_FROM=7_repair \
+	  -- FINISH_FROM=7_repair $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
 
 # Sign-off holds scan_en at 1 in shift mode, and so does this timing. The
 # typical corner is timed in func mode only, for its parasitics, which the
@@ -764,8 +773,8 @@ eco-stages: synth
 	       $(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 	@$(STAMP) $(B)/stamps/finish.stamp \
 	  --inputs $(B)/stamps/eco.stamp flow/setup.tcl flow/finish.tcl $(WIRING_CHECK) \
-	  --settings $(STAGE_SETTINGS) \
-	  -- $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
+	  --settings $(STAGE_SETTINGS) FINISH_FROM=7_route \
+	  -- FINISH_FROM=7_route $(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_final.log flow/finish.tcl
 	$(MAKE) -o finish gds routed-timing check-route picture
 	$(MAKE) eco-changes
 

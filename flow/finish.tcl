@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 7_route
+# The route repair stage's database in the full flow, the ECO stage's in an
+# ECO build
+load_stage $::env(FINISH_FROM)
 layout_settings
 
 set reports $layout_dir/reports/final
