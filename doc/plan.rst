@@ -663,7 +663,10 @@ RTL at 14 engines (81,706 cells, 996,264 um2 with scan flops): core
 2,678.12 x 1,678.24 um, die 2,689.16 x 1,689.12 um, or 4.542 mm2, at 54.0%
 starting utilization and an aspect ratio of 1.596. The flow holds every later
 run to this outline, and only trial floorplans at other engine counts derive
-their own.
+their own. The engines' second epoch dump slots (section 2.3) came after the
+freeze and add 7,321 cells, so the layouts of run 024 start at 60.4% and
+reach 66.5% after placement, against the 54% that the outline was sized
+for.
 
 .. list-table:: Table 9. Trial floorplans, run 002
    :header-rows: 1

@@ -62,4 +62,11 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 023   389b7aa   14       sign-off       0         0         +0.077      0         0      1,172,100    SO22, base L3: SIGNOFF PASS, +0.274
 023   389b7aa   14       sign-off       0         0         +0.078      0         0      1,175,030    SO23, eco2 on L3: SIGNOFF PASS, +0.199
 023   389b7aa   14       sign-off       0         0         +0.077      0         0      1,173,700    SO24, eco1 on L3: SIGNOFF PASS, +0.274
+024   90afae2   14       routed timing  -0.267    -1.721    +0.055 ff   0         0      n/a          base L1: pipeline B product unit at ss
+024   9e90498   14       ECO layouts    0         0         +0.048 ff   0         0      n/a          base L2, area_per_period 20: capture 66.4%
+024   fcd1884   14       routed timing  0         0         +0.092 ff   0         0      n/a          L4, capture pad 4: +0.117, 15 slew pins over
+024   fad9e22   14       ECO layouts    0         0         +0.092 ff   0         0      n/a          L5, slew repair stage; ECOs change no cell
+024   6f8d548   14       sign-off       0         0         +0.087      0         0      1,293,930    SO25, base L5: SIGNOFF PASS, +0.472
+024   6f8d548   14       sign-off       0         0         +0.086      0         0      1,297,190    SO26, eco2 on L5: SIGNOFF PASS, +0.253
+024   6f8d548   14       sign-off       0         0         +0.087      0         0      1,295,640    SO27, eco1 on L5: SIGNOFF PASS, +0.428
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================

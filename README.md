@@ -7,15 +7,16 @@ groups replay each 1,024-sample block of 4-bit complex samples four times, one
 channel per pass, and serve 56 channels of GPS L1 C/A, BeiDou B1I, QZSS and
 SBAS. A partial-sum unit rotates the engines' sums by each channel's carrier
 phase, integrates them coherently and emits tap powers and prompt dot and cross
-products as 64-bit records on a valid/ready stream. The block holds 81,569
-cells after layout repair (81,658 after synthesis) and eleven SRAM macros, and
-is implemented flat as the level `ilminster_corr`.
+products as 64-bit records on a valid/ready stream. The block holds 88,979
+cells after synthesis and eleven SRAM macros, and is implemented flat as the
+level `ilminster_corr`.
 
 ![Routed layout](doc/images/layout.png)
 
 The picture (written by flow/picture.py from the routed GDS of the base
-revision's layout L3 of run 023, commit f79f1ae, routed DEF ba05a31f...,
-which both ECOs are laid on) shows group A's five SRAMs in the north row,
+revision's layout L5 of run 024, commit fad9e22's flow, routed DEF
+5fef73a9..., which both ECOs are laid on) shows group A's five SRAMs in the
+north row,
 group B's in the south row, the result buffer at the east end of the middle
 band, and the routed logic between them.
 
@@ -23,7 +24,7 @@ The low-power revision lp keeps eco2's function, outline, pins, SRAMs and
 constraints, and gates the clocks of its enable registers and SRAMs. Its
 layout L5 (run 019) drew 113.29 mW on the workload against eco2's 220.68 mW,
 and its recorded sign-off run SO20 passed (run 022). Both are of the RTL
-before the repairs of run 023 and have not been made again since. The
+before the repairs of runs 023 and 024 and have not been made again since. The
 picture below was written by flow/picture.py from the routed GDS of L5
 (commit 6fd0dc1).
 
@@ -33,30 +34,30 @@ Targets and results
 -------------------
 
 The table compares the specification's targets with the measured figures of
-the layouts of run 023, which carry the repaired RTL. The base figures come
-from its recorded sign-off run SO22 at commit 389b7aa and the eco2 figures
-from SO23 at commit 389b7aa. The flow's own figures come from the same
+the layouts of run 024, which carry the mended RTL. The base figures come
+from its recorded sign-off run SO25 and the eco2 figures from SO26, both at
+commit 6f8d548. The flow's own figures come from the same
 layouts but from the router's extraction, which gives about 10% more wire
 capacitance than the sign-off command's, so the flow reads long-wire paths
 as slower (run 013).
 
 | Target | Specification | Base | Run | eco2 | Run |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.274 ns | SO22 slack | met; worst +0.199 ns | SO23 slack |
-| Hold at ss and ff | 50 ps uncertainty | met; worst +0.077 ns | SO22 slack | met; worst +0.078 ns | SO23 slack |
-| Scan shift | 25 MHz (40 ns) | met; worst +2.468 ns | SO22 slack | met; worst +2.458 ns | SO23 slack |
-| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO22 sdc, clocks, slack | same constraints | SO23 sdc |
-| Utilization at the fixed outline | 54% | 54.2% at start, 59.9% placed | floorplan and utilization checks | same outline and pins | utilization check; SO23 frozen |
-| Static IR drop per rail | 3% | 0.52% (9.3 mV) at 221 mW | SO22 ir | 0.52% (9.3 mV) at 221 mW | SO23 ir |
-| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO22 bench | 4,987 cycles | SO23 bench |
-| Size | about 83,000 cells, ENGINES 6 to 14 | 81,569 cells at ENGINES = 14 | SO22 size | 81,947 cells | SO23 size |
-| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 1.813 ns at ss | flow, run 023 | 0.140 ns left in the flow after both ECOs | run 023 |
-| ECO room: density within 50 um of the sites | below 60% | 48.1%, 52.9%, 57.3% | `make eco-density` in SO22's call | | |
-| ECO room: spare clock sinks by the blanking logic | at least 10 | 216 | `make eco-density` in SO22's call | ECO 2's four counter flops use its leaves; its field and status bit sit by the register port | run 023 |
-| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 183 cells with buffers; ECO 2: 45 cells placed by the change, 9 of them flops, 157 cells with buffers | run 023 |
-| Cells moved or resized by each ECO | at most 300 | | | 33 by ECO 1 (31 resized and 2 moved on the partial-sum loop), 2 more resized by ECO 2 | SO23 frozen, run 023 |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | SO22 coverage | 99.2% lines, 98.8% branches | SO23 coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO22 mutants | 30 of 30, 20 of 20 in control | SO23 mutants |
+| Setup at ss 1.60 V 100 C, 5% OCV | 9.62 ns, 0.29 ns uncertainty | met; worst +0.472 ns | SO25 slack | met; worst +0.253 ns | SO26 slack |
+| Hold at ss and ff | 50 ps uncertainty | met; worst +0.087 ns | SO25 slack | met; worst +0.086 ns | SO26 slack |
+| Scan shift | 25 MHz (40 ns) | met; worst +2.629 ns | SO25 slack | met; worst +2.623 ns | SO26 slack |
+| Port budgets | fe 6.25, res 4.3, reg 8, tm 5.0 ns | constrained and met | SO25 sdc, clocks, slack | same constraints | SO26 sdc |
+| Utilization at the fixed outline | 54% | not met: 60.4% at start, 66.5% placed (open) | floorplan and utilization checks | same outline and pins | utilization check; SO26 frozen |
+| Static IR drop per rail | 3% | 0.54% (9.8 mV) at 230 mW | SO25 ir | 0.54% (9.8 mV) at 230 mW | SO26 ir |
+| Throughput, block-ready to last record | at most 5,205 cycles | 4,987 cycles, 56 channels | SO25 bench | 4,987 cycles | SO26 bench |
+| Size | about 83,000 cells, ENGINES 6 to 14 | 88,890 cells at ENGINES = 14 | SO25 size | 89,417 cells | SO26 size |
+| Partial-sum loop slack kept for ECO 1 | 1.5 ns | 2.104 ns at ss | flow, run 024 | 0.201 ns left in the flow after both ECOs | run 024 |
+| ECO room: density within 50 um of the sites | below 60% | 49.1%, 58.8%, 58.2% | `make eco-density` in SO25's call | | |
+| ECO room: spare clock sinks by the blanking logic | at least 10 | 103 | `make eco-density` in SO25's call | ECO 2's four counter flops use its leaves; its field and status bit sit by the register port | run 024 |
+| ECO size | about 80 gates (ECO 1); about 50 gates and 9 flops (ECO 2) | | | ECO 1: 152 gates, 192 cells with buffers; ECO 2: 46 cells placed by the change, 9 of them flops, 136 cells with buffers | run 024 |
+| Cells moved or resized by each ECO | at most 300 | | | none by ECO 1 or ECO 2 | SO26 frozen, run 024 |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | SO25 coverage | 99.3% lines, 98.8% branches | SO26 coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO25 mutants | 30 of 30, 20 of 20 in control | SO26 mutants |
 
 The next table gives the figures of lp's layout L5 (run 019, commit
 6fd0dc1), on the RTL before the repairs: timing from the flow's routed
@@ -101,42 +102,66 @@ each, which fails on the RTL before its repair, and the reference model
 holds one of the length rule. The ECO margin file is now an input of every
 stage that reads it.
 
-The repairs were taken into a new layout of every delivered revision: the
-base was laid out again by the whole flow from the repaired RTL, with two
-changes to its tree step that the new layout needed (the clk_reg tree's
-drivers and the drivers of the leaves that take an SRAM clock pin are
-sized up), and ECO 1 and ECO 2 were laid onto it by the ECO stage from their
-added logic, as before. The ECO stage's routed check now times every
-register. No script or patch of the earlier layouts became unused. The
-recorded sign-off runs of the new layouts give SIGNOFF PASS for base (SO22),
-eco2 (SO23) and eco1 (SO24) (run 023). Their hand-off views were built
-in the working build and pass the abstract, constraint and pin-order checks.
+The repair of sustained time marks held the broadcast while an engine's
+epoch dump waited and its next epoch was near. The dump register was also
+needed again without time marks, when integrations end at the first and
+last samples of passes, and the hold then made both groups skip a block at
+the nominal rate. Each engine now holds two epoch dump slots, written in
+turn and taken in the same order (run 024, specification sections 2.2 to
+2.4 and 4). While f_k keeps within its epoch-mode limit the epoch hold
+never acts, and time marks can still hold the last sample of a pass. A
+slow result stream holds nothing, since the result buffer drops what it
+has no room for. The testbench's pass_edges test, in the epoch run, fails
+on the RTL before the mend with the skipped block and passes after it. The
+slots add 7,321 cells after synthesis inside the fixed outline.
+
+The mend was taken into a new layout of every delivered revision (run
+024): the base was laid out again by the whole flow, with three flow
+changes that the new layout needed. The route stage's setup repair may
+spend more area on failing paths, the capture site's ECO room is padded by
+four sites instead of two, and a new stage, route-repair, repairs slew on
+the extracted wires of the routed base as the ECO stage already did for
+the ECOs. ECO 1 and ECO 2 were laid onto it by the ECO stage from their
+added logic, as before, and now change no existing cell. The recorded
+sign-off runs of the new layouts give SIGNOFF PASS for base (SO25), eco2
+(SO26) and eco1 (SO27) (run 024). Their hand-off views were built in the
+working build and pass the abstract, constraint and pin-order checks. No
+script or patch of the earlier layouts became unused: eco1's and eco2's
+bench patches and lp's engine-bank patch were brought onto the new
+sources.
 
 Release 1.1 is commit 058e7a1 (release 1.0 was commit 549bbf5), with the
 layouts before the repairs; its base routed DEF was 89ddb201... and its
 eco2 DEF e130d4cc.... The eco2 layout of run 016 (DEF 11422433..., SO19)
-and lp's layout L5 (SO20) are of the same RTL.
+and lp's layout L5 (SO20) are of the same RTL. The layouts of run 023
+(SO22 to SO24) carried the repairs of that run but not the epoch slots.
 
 Open:
 
-- No release has been made of the repaired RTL: its layouts have recorded
+- The specification's starting utilization of 54% at the fixed outline is
+  not met: the epoch slots bring it to 60.4% (placed 66.5%). The outline
+  stays as fixed at RTL freeze, the layouts route clean and meet timing,
+  and the floorplan check lists the miss in signoff/pending, so CI and
+  `make flow` report that check as open.
+- No release has been made of the mended RTL: its layouts have recorded
   sign-off runs only, and its hand-off views come from the working build,
   not a clean clone.
-- lp's RTL carries the repairs through its patches, and its function checks
-  run in CI, but its layout and sign-off (L5, SO20) are of the RTL before
-  them. A trial layout of lp on the repaired RTL, by the unchanged lp flow,
-  missed lp's own clock aims: clk_core insertion 3.764 ns at ss against
-  3.5 ns, SRAM clock-pin slew up to 0.119 ns at tt against 0.08 ns, and
-  clk_reg insertion 0.857 ns at tt against 0.81 ns (run 023).
-- One own check stands open in base, eco1 and eco2: 3 (base) or 4 (eco1,
-  eco2) of the 11 SRAM clock pins are slower at the typical corner than the
-  skew check allows (first weakness below). It is listed in signoff/pending, so `make signoff`
+- lp's RTL carries the repairs of runs 023 and 024 through its patches, and
+  its function checks run in CI, but its layout and sign-off (L5, SO20) are
+  of the RTL before them. A trial layout of lp on the RTL of run 023, by
+  the unchanged lp flow, missed lp's own clock aims: clk_core insertion
+  3.764 ns at ss against 3.5 ns, SRAM clock-pin slew up to 0.119 ns at tt
+  against 0.08 ns, and clk_reg insertion 0.857 ns at tt against 0.81 ns. lp
+  was not laid out on the RTL of run 024.
+- The skew check stands open in base, eco1 and eco2: 1 of the 11 SRAM
+  clock pins is slower at the typical corner than the check allows (first
+  weakness below). It is listed in signoff/pending, so `make signoff`
   reports the skew check as open and goes on. lp's layout L5 met it.
 
 The weaknesses below stay.
 
 The base revision's own checks are the X check after reset, the scan shift
-through all eight chains of 2,451 or 2,452 flops, skew and insertion delay over every
+through all eight chains of 2,763 or 2,764 flops, skew and insertion delay over every
 flop and SRAM clock pin (with the project's own limits, since the
 specification sets none, and the SRAM clock-pin slew held to 0.150 ns at tt
 and reported at every corner), the utilization, floorplan and routed-design
@@ -163,18 +188,19 @@ Known weaknesses, written down and not hidden:
 
 - The SRAM clock pins miss the skew check's own limit of 0.150 ns at the
   typical corner in base, eco1 and eco2. The skew check at tt on the
-  base layout of run 023 gives 0.136 to 0.167 ns at the eleven `clk0`
-  pins, 3 of them over the limit (4 in eco1 and eco2). The sign-off command's own 150 ps limit
-  counts flop and latch pins only, so its runs pass.
+  layouts of run 024 gives 0.128 to 0.155 ns at the eleven `clk0` pins,
+  1 of them over the limit in each. The sign-off command's own 150 ps
+  limit counts flop and latch pins only, so its runs pass.
 - ECO 1's clamp needs one gate for each of the 128 partial-sum register
   inputs, so it is 152 gates against the estimate of 80, which is about
-  what one of the two pipelines takes. Its routed repair resizes 31 cells
-  and moves 2 on the partial-sum loop, and leaves that loop +0.155 ns in
-  the flow (run 023).
-- The base's worst setup paths at ss are thin in the flow's routed timing:
-  +0.058 ns on a phase-rotator product register in base, +0.058 ns in eco1
-  and +0.066 ns in eco2 (run 023), against +0.274 ns in base's sign-off
-  (SO22).
+  what one of the two pipelines takes. On the layouts of run 024 it
+  changes no existing cell and leaves that loop +0.201 ns at ss in the
+  flow.
+- The worst setup paths at ss are thin in the flow's routed timing:
+  +0.117 ns in base and +0.116 ns in eco1 and eco2 (run 024), on pipeline
+  B's product multiplier, against +0.472 ns in base's sign-off (SO25).
+  Pipeline B's guide shrank when the engines grew, and the route stage's
+  repair needs more area than its default to keep its margin there.
 - lp's engine bank gates stand beside the engines at group level, because
   the testbench counts every clock-gate cell inside an engine as one of its
   14 engine and 70 tap gates. A hand-made change that drops `enable_rise`
@@ -193,8 +219,8 @@ Known weaknesses, written down and not hidden:
   RTL only, since gate-level simulation takes the clock gate from its
   library (run 012).
 - The ports' minimum input delays of 0 leave little hold slack at ff:
-  the hand-off views of the layouts of run 023 give 0.013 ns from
-  `reg_wdata[9]` in base and 0.014 ns in eco2 (`make handoff-hold`), and
+  the hand-off views of the layouts of run 024 give 0.026 ns from
+  `reg_addr[4]` in base and in eco2 (`make handoff-hold`), and
   the chip must not let an input change before the block's mean clock
   arrival.
 - The mark_lost test expects exactly which marks of a burst two cycles
@@ -203,10 +229,14 @@ Known weaknesses, written down and not hidden:
   within the specification, would fail it until its list is changed. The
   testbench's global check fails on `reg_ack` at 1 at any time of a core
   reset, which is stricter than the interface specification's Table 8.
-- The scheduler holds the samples while an engine with a waiting epoch
-  dump is within four chips of its next epoch. The testbench's burst test
-  passes with three chips and fails with two, so the margin is one chip
-  (run 023).
+- The scheduler holds the samples while both of an engine's epoch slots
+  wait and its next epoch is within four chips. No testbench test reaches
+  this hold, since none can while f_k keeps within its epoch-mode limit
+  (specification, section 2.3), so its four-chip lookahead is not measured
+  on the slots. From the cases' timing, read and not measured, only the
+  pass_edges test makes slot dumps wait past an engine's swap, and only in
+  engines 4 to 6 of each group, so a fault of the slot logic of engines 0
+  to 3 that shows only then would pass every test.
 - The equivalence check treats unknowns of the RTL as free, and proves the
   ECO netlists against their revision's synthesis, which is proved against
   the RTL (tools/README.rst).
