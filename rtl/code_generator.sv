@@ -4,6 +4,7 @@
 
 module code_generator (
   input  logic        clk,
+  input  logic [2:1]  word_clk,
   input  logic        step,
   input  logic        write,
   input  logic [2:0]  write_addr,
@@ -34,23 +35,20 @@ module code_generator (
   logic        system;
   logic [3:0]  spacing;
 
-  always_ff @(posedge clk) begin
-    if (write && write_addr == 3'd1) begin
-      code_frequency <= write_data;
-    end
+  // Words 1 and 2 are clocked only by their own writes.
+  always_ff @(posedge word_clk[1]) begin
+    code_frequency <= write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (write && write_addr == 3'd2) begin
-      g2_start <= write_data[10:0];
-      system   <= write_data[11];
-      if (write_data[15:12] == 4'd0) begin
-        spacing <= 4'd1;
-      end else if (write_data[15:12] > 4'd10) begin
-        spacing <= 4'd10;
-      end else begin
-        spacing <= write_data[15:12];
-      end
+  always_ff @(posedge word_clk[2]) begin
+    g2_start <= write_data[10:0];
+    system   <= write_data[11];
+    if (write_data[15:12] == 4'd0) begin
+      spacing <= 4'd1;
+    end else if (write_data[15:12] > 4'd10) begin
+      spacing <= 4'd10;
+    end else begin
+      spacing <= write_data[15:12];
     end
   end
 

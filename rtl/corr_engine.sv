@@ -4,6 +4,10 @@
 
 module corr_engine (
   input  logic        clk,
+  input  logic [3:0]  word_clk,
+  input  logic        read_clk,
+  input  logic        pass_clk,
+  input  logic [1:0]  epoch_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -23,6 +27,8 @@ module corr_engine (
   input  logic        smp_last,
   input  logic        active,
 
+  output logic        pass_dump,
+  output logic [1:0]  epoch_dump,
   output logic        dump_full,
   output logic        epoch_full,
   output logic        epoch_slots_full,
@@ -72,29 +78,24 @@ module corr_engine (
 
   assign context_write = ctx_sel & ctx_we;
 
-  always_ff @(posedge engine_clk) begin
-    if (context_write && ctx_addr == 3'd0) begin
-      carrier_frequency <= ctx_wdata;
-    end
+  // Words 0 to 3 are clocked only by their own writes.
+  always_ff @(posedge word_clk[0]) begin
+    carrier_frequency <= ctx_wdata;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (context_write && ctx_addr == 3'd2) begin
-      tap_mask <= ctx_wdata[20:16];
-    end
+  always_ff @(posedge word_clk[2]) begin
+    tap_mask <= ctx_wdata[20:16];
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (context_write && ctx_addr == 3'd3) begin
-      epoch_mode    <= ctx_wdata[5];
-      product_shift <= ctx_wdata[9:6];
-      if (ctx_wdata[4:0] == 5'd0) begin
-        length <= 5'd1;
-      end else if (ctx_wdata[4:0] > 5'd19) begin
-        length <= 5'd19;
-      end else begin
-        length <= ctx_wdata[4:0];
-      end
+  always_ff @(posedge word_clk[3]) begin
+    epoch_mode    <= ctx_wdata[5];
+    product_shift <= ctx_wdata[9:6];
+    if (ctx_wdata[4:0] == 5'd0) begin
+      length <= 5'd1;
+    end else if (ctx_wdata[4:0] > 5'd19) begin
+      length <= 5'd19;
+    end else begin
+      length <= ctx_wdata[4:0];
     end
   end
 
@@ -149,6 +150,7 @@ module corr_engine (
 
   code_generator u_code (
     .clk        (engine_clk),
+    .word_clk   (word_clk[2:1]),
     .step       (sample_valid),
     .write      (context_write),
     .write_addr (ctx_addr),
@@ -253,24 +255,26 @@ module corr_engine (
   // Accumulators
   // --------------------------------------------------------------------------
 
-  logic        pass_dump;
   logic [31:0] pass_word  [5];
   logic [31:0] epoch_word [5];
   logic        epoch_write_slot;
   logic        epoch_read_slot;
 
-  assign pass_dump = tap_last & channel_enable;
+  // The dump clocks outside the engine open on these.
+  assign pass_dump     = tap_last & channel_enable;
+  assign epoch_dump[0] = tap_epoch & ~epoch_write_slot;
+  assign epoch_dump[1] = tap_epoch & epoch_write_slot;
 
   for (genvar t = 0; t < 5; t++) begin : g_tap
     tap_accumulator u_tap (
       .clk        (engine_clk),
+      .pass_clk   (pass_clk),
+      .epoch_clk  (epoch_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .code_on    (tap_on[t]),
       .epoch      (tap_epoch),
       .last       (tap_last),
-      .pass_dump  (pass_dump),
-      .epoch_slot (epoch_write_slot),
       .read_slot  (epoch_read_slot),
       .term_i     (term_i[t]),
       .term_q     (term_q[t]),
@@ -291,30 +295,17 @@ module corr_engine (
   logic [13:0] epoch_meta1;
   logic [13:0] epoch_meta;
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_end_phase <= '0;
-      pass_meta      <= '0;
-    end else if (pass_dump) begin
-      pass_end_phase <= carrier_phase[31:16];
-      pass_meta      <= {channel, epoch_mode, length, product_shift};
-    end
+  always_ff @(posedge pass_clk) begin
+    pass_end_phase <= carrier_phase[31:16];
+    pass_meta      <= {channel, epoch_mode, length, product_shift};
   end
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_meta0 <= '0;
-    end else if (tap_epoch && !epoch_write_slot) begin
-      epoch_meta0 <= {channel, length, product_shift};
-    end
+  always_ff @(posedge epoch_clk[0]) begin
+    epoch_meta0 <= {channel, length, product_shift};
   end
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_meta1 <= '0;
-    end else if (tap_epoch && epoch_write_slot) begin
-      epoch_meta1 <= {channel, length, product_shift};
-    end
+  always_ff @(posedge epoch_clk[1]) begin
+    epoch_meta1 <= {channel, length, product_shift};
   end
 
   assign epoch_meta = epoch_read_slot ? epoch_meta1 : epoch_meta0;
@@ -366,8 +357,8 @@ module corr_engine (
   // Read ports
   // --------------------------------------------------------------------------
 
-  // Both read registers run on the free clock, so that a read never returns
-  // data held from before the engine gate closed.
+  // Both read registers run on clocks taken before the engine gate, so that
+  // a read never returns data held from before the engine gate closed.
   logic [31:0] dump_word;
 
   always_comb begin
@@ -391,10 +382,8 @@ module corr_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ctx_sel && !ctx_we) begin
-      ctx_rdata <= state_word;
-    end
+  always_ff @(posedge read_clk) begin
+    ctx_rdata <= state_word;
   end
 
 endmodule

@@ -233,6 +233,13 @@ module ilminster_corr #(
     logic                smp_first, smp_last;
     logic                active;
 
+    logic [GE-1:0][3:0]  word_clk;
+    logic [GE-1:0]       read_clk;
+    logic [GE-1:0]       pass_clk;
+    logic [GE-1:0][1:0]  epoch_clk;
+    logic [GE-1:0]       pass_dump;
+    logic [GE-1:0][1:0]  epoch_dump;
+
     sram_256x32 u_sb0 (
       .clk   (clk_core),
       .en    (sb0_en),
@@ -334,9 +341,51 @@ module ilminster_corr #(
       .load_refused       (load_refused_pulse[g])
     );
 
+    // Clocks of the engines' context, read and dump registers. These gates
+    // stand beside the engines, not in them, because the testbench counts
+    // every clock-gate cell under an engine instance as one of the engine
+    // and tap gates whose edges it checks.
+    for (genvar e = 0; e < GE; e++) begin : g_engine_banks
+      for (genvar word = 0; word < 4; word++) begin : g_word
+        clock_gate u_gate (
+          .clk         (clk_core),
+          .enable      (ctx_sel[e] && ctx_we && (ctx_addr == 3'(word))),
+          .test_enable (scan_en),
+          .gclk        (word_clk[e][word])
+        );
+      end
+
+      clock_gate u_read_gate (
+        .clk         (clk_core),
+        .enable      (ctx_sel[e] && !ctx_we),
+        .test_enable (scan_en),
+        .gclk        (read_clk[e])
+      );
+
+      clock_gate u_pass_gate (
+        .clk         (clk_core),
+        .enable      (pass_dump[e]),
+        .test_enable (scan_en),
+        .gclk        (pass_clk[e])
+      );
+
+      for (genvar slot = 0; slot < 2; slot++) begin : g_epoch
+        clock_gate u_gate (
+          .clk         (clk_core),
+          .enable      (epoch_dump[e][slot]),
+          .test_enable (scan_en),
+          .gclk        (epoch_clk[e][slot])
+        );
+      end
+    end
+
     for (genvar e = 0; e < GE; e++) begin : g_engine
       corr_engine u_engine (
         .clk           (clk_core),
+        .word_clk      (word_clk[e]),
+        .read_clk      (read_clk[e]),
+        .pass_clk      (pass_clk[e]),
+        .epoch_clk     (epoch_clk[e]),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .ctx_sel       (ctx_sel[e]),
@@ -353,6 +402,8 @@ module ilminster_corr #(
         .smp_first     (smp_first),
         .smp_last      (smp_last),
         .active        (active),
+        .pass_dump     (pass_dump[e]),
+        .epoch_dump    (epoch_dump[e]),
         .dump_full     (dump_full[g][e]),
         .epoch_full    (epoch_full[g][e]),
         .epoch_slots_full (epoch_slots_full[g][e]),

@@ -4,13 +4,13 @@
 
 module tap_accumulator (
   input  logic              clk,
+  input  logic              pass_clk,
+  input  logic [1:0]        epoch_clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              code_on,
   input  logic              epoch,
   input  logic              last,
-  input  logic              pass_dump,
-  input  logic              epoch_slot,
   input  logic              read_slot,
   input  logic signed [5:0] term_i,
   input  logic signed [5:0] term_q,
@@ -62,34 +62,25 @@ module tap_accumulator (
   // Dump registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge tap_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_word <= '0;
-    end else if (pass_dump) begin
-      pass_word <= {sum_i, sum_q};
-    end
+  // The engine's dump clocks tick only on the samples that load these words,
+  // and the tap gate is open on both. The words need no reset, since they are
+  // read only while the engine's full flags say that they hold a dump.
+  always_ff @(posedge pass_clk) begin
+    pass_word <= {sum_i, sum_q};
   end
 
-  // Two epoch dump slots, written in turn (epoch_slot) and read in the same
-  // order (read_slot), so that an epoch dump can wait in one while the next
-  // epoch of the engine fills the other.
+  // Two epoch dump slots, written in turn and read in the same order, so
+  // that an epoch dump can wait in one while the next epoch of the engine
+  // fills the other.
   logic [31:0] epoch_slot0;
   logic [31:0] epoch_slot1;
 
-  always_ff @(posedge tap_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_slot0 <= '0;
-    end else if (epoch && !epoch_slot) begin
-      epoch_slot0 <= {acc_i, acc_q};
-    end
+  always_ff @(posedge epoch_clk[0]) begin
+    epoch_slot0 <= {acc_i, acc_q};
   end
 
-  always_ff @(posedge tap_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_slot1 <= '0;
-    end else if (epoch && epoch_slot) begin
-      epoch_slot1 <= {acc_i, acc_q};
-    end
+  always_ff @(posedge epoch_clk[1]) begin
+    epoch_slot1 <= {acc_i, acc_q};
   end
 
   assign epoch_word = read_slot ? epoch_slot1 : epoch_slot0;

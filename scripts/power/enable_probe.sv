@@ -113,40 +113,32 @@ endmodule
 
 module engine_probe;
 
-  logic cw;
   logic load;
   logic release_pass;
   logic release_epoch;
 
-  assign cw            = corr_engine.context_write;
   assign load          = corr_engine.ctx_sel & corr_engine.ctx_load_done;
   assign release_pass  = corr_engine.dump_rd_sel & corr_engine.dump_release & !corr_engine.dump_rd_epoch;
   assign release_epoch = corr_engine.dump_rd_sel & corr_engine.dump_release & corr_engine.dump_rd_epoch;
 
-  // Channel parameters
-  enable_count #("carrier_frequency", 1)              u_carrier_frequency (corr_engine.engine_clk,
-                                                                           cw & (corr_engine.ctx_addr == 3'd0));
-  enable_count #("tap_mask", 1)                       u_tap_mask          (corr_engine.engine_clk,
-                                                                           cw & (corr_engine.ctx_addr == 3'd2));
-  enable_count #("epoch_mode", 1, "context_word3")    u_epoch_mode        (corr_engine.engine_clk,
-                                                                           cw & (corr_engine.ctx_addr == 3'd3));
-  enable_count #("product_shift", 1, "context_word3") u_product_shift     (corr_engine.engine_clk,
-                                                                           cw & (corr_engine.ctx_addr == 3'd3));
-  enable_count #("length", 1, "context_word3")        u_length            (corr_engine.engine_clk,
-                                                                           cw & (corr_engine.ctx_addr == 3'd3));
+  // Channel parameters. Words 0, 2 and 3 have clocks of their own, which
+  // tick only on their writes.
+  enable_count #("carrier_frequency", 1)              u_carrier_frequency (corr_engine.word_clk[0], 1);
+  enable_count #("tap_mask", 1)                       u_tap_mask          (corr_engine.word_clk[2], 1);
+  enable_count #("epoch_mode", 1, "context_word3")    u_epoch_mode        (corr_engine.word_clk[3], 1);
+  enable_count #("product_shift", 1, "context_word3") u_product_shift     (corr_engine.word_clk[3], 1);
+  enable_count #("length", 1, "context_word3")        u_length            (corr_engine.word_clk[3], 1);
   enable_count #("channel", 1, "channel_load")        u_channel           (corr_engine.engine_clk, load);
   enable_count #("channel_enable", 1, "channel_load") u_channel_enable    (corr_engine.engine_clk, load);
 
   // Carrier NCO
   enable_count #("carrier_phase", 1) u_carrier_phase (corr_engine.engine_clk, corr_engine.sample_valid);
 
-  // Dump meta and flags
-  enable_count #("pass_end_phase", 1, "pass_dump") u_pass_end_phase (corr_engine.engine_clk, corr_engine.pass_dump);
-  enable_count #("pass_meta", 1, "pass_dump")      u_pass_meta      (corr_engine.engine_clk, corr_engine.pass_dump);
-  enable_count #("epoch_meta0", 1)                 u_epoch_meta0    (corr_engine.engine_clk,
-                                                                     corr_engine.tap_epoch & !corr_engine.epoch_write_slot);
-  enable_count #("epoch_meta1", 1)                 u_epoch_meta1    (corr_engine.engine_clk,
-                                                                     corr_engine.tap_epoch & corr_engine.epoch_write_slot);
+  // Dump meta, on the dump clocks, and flags
+  enable_count #("pass_end_phase", 1, "pass_dump") u_pass_end_phase (corr_engine.pass_clk, 1);
+  enable_count #("pass_meta", 1, "pass_dump")      u_pass_meta      (corr_engine.pass_clk, 1);
+  enable_count #("epoch_meta0", 1)                 u_epoch_meta0    (corr_engine.epoch_clk[0], 1);
+  enable_count #("epoch_meta1", 1)                 u_epoch_meta1    (corr_engine.epoch_clk[1], 1);
   enable_count #("dump_full", 1)                   u_dump_full      (corr_engine.engine_clk,
                                                                      corr_engine.pass_dump | release_pass);
   enable_count #("epoch_slot_full", 1)             u_epoch_slot_full (corr_engine.engine_clk,
@@ -154,10 +146,10 @@ module engine_probe;
   enable_count #("epoch_write_slot", 1)            u_epoch_write_slot (corr_engine.engine_clk, corr_engine.tap_epoch);
   enable_count #("epoch_read_slot", 1)             u_epoch_read_slot  (corr_engine.engine_clk, release_epoch);
 
-  // Read ports, on the free clock. The dump read register has no enable
-  // and needs its clock only while selected or while it still holds a word
-  // that the next edge clears.
-  enable_count #("ctx_rdata", 1)                   u_ctx_rdata    (corr_engine.clk, corr_engine.ctx_sel & !corr_engine.ctx_we);
+  // Read ports. The context read register has a clock of its own. The dump
+  // read register has no enable and needs its clock only while selected or
+  // while it still holds a word that the next edge clears.
+  enable_count #("ctx_rdata", 1)                   u_ctx_rdata    (corr_engine.read_clk, 1);
   enable_count #("dump_rd_data", 1, "read_select") u_dump_rd_data (corr_engine.clk,
                                                                    corr_engine.dump_rd_sel | (corr_engine.dump_rd_data != '0));
 
@@ -165,18 +157,15 @@ endmodule
 
 module tap_probe;
 
-  enable_count #("pass_word", 1)  u_pass_word  (tap_accumulator.tap_clk, tap_accumulator.pass_dump);
-  enable_count #("epoch_slot0", 1) u_epoch_slot0 (tap_accumulator.tap_clk,
-                                                 tap_accumulator.epoch & !tap_accumulator.epoch_slot);
-  enable_count #("epoch_slot1", 1) u_epoch_slot1 (tap_accumulator.tap_clk,
-                                                 tap_accumulator.epoch & tap_accumulator.epoch_slot);
+  // Dump words, on the engine's dump clocks
+  enable_count #("pass_word", 1)   u_pass_word   (tap_accumulator.pass_clk, 1);
+  enable_count #("epoch_slot0", 1) u_epoch_slot0 (tap_accumulator.epoch_clk[0], 1);
+  enable_count #("epoch_slot1", 1) u_epoch_slot1 (tap_accumulator.epoch_clk[1], 1);
 
 endmodule
 
 module code_probe;
 
-  logic write1;
-  logic write2;
   logic write4;
   logic write5;
   logic write6;
@@ -184,8 +173,6 @@ module code_probe;
   logic step;
   logic count_load;
 
-  assign write1     = code_generator.write & (code_generator.write_addr == 3'd1);
-  assign write2     = code_generator.write & (code_generator.write_addr == 3'd2);
   assign write4     = code_generator.write & (code_generator.write_addr == 3'd4);
   assign write5     = code_generator.write & (code_generator.write_addr == 3'd5);
   assign write6     = code_generator.write & (code_generator.write_addr == 3'd6);
@@ -193,10 +180,11 @@ module code_probe;
   assign step       = code_generator.step;
   assign count_load = code_generator.carry & code_generator.at_last | (code_generator.count != 5'd0);
 
-  enable_count #("code_frequency", 1)         u_code_frequency (code_generator.clk, write1);
-  enable_count #("g2_start", 1, "code_word2") u_g2_start       (code_generator.clk, write2);
-  enable_count #("system", 1, "code_word2")   u_system         (code_generator.clk, write2);
-  enable_count #("spacing", 1, "code_word2")  u_spacing        (code_generator.clk, write2);
+  // Words 1 and 2 have clocks of their own.
+  enable_count #("code_frequency", 1)         u_code_frequency (code_generator.word_clk[1], 1);
+  enable_count #("g2_start", 1, "code_word2") u_g2_start       (code_generator.word_clk[2], 1);
+  enable_count #("system", 1, "code_word2")   u_system         (code_generator.word_clk[2], 1);
+  enable_count #("spacing", 1, "code_word2")  u_spacing        (code_generator.word_clk[2], 1);
   enable_count #("phase", 1)                  u_phase          (code_generator.clk, write4 | step);
   enable_count #("g1", 1, "generator_step")   u_g1             (code_generator.clk,
                                                                 write5 | step & code_generator.carry);
