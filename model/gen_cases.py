@@ -730,6 +730,69 @@ def case_pass_edges(seed):
     return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
 
 
+def case_pass_edges_all(seed):
+    rng = random.Random(seed)
+    model = Correlator()
+    group_channels = model.group_channels
+    edge_block = 1
+
+    # Satellite and spacing by group channel, for both groups. Passes 0 and 2 take the prompt
+    # epoch on the last sample of the edge block's pass, passes 1 and 3 on its first.
+    rows = [
+        ("GPS", 2, 4), ("B1I", 1, 3), ("GPS", 3, 6), ("B1I", 2, 2),
+        ("QZSS", 194, 5), ("B1I", 4, 4), ("GPS", 4, 8), ("B1I", 5, 1),
+        ("GPS", 6, 3), ("B1I", 7, 5), ("SBAS", 120, 10), ("B1I", 10, 6),
+        ("GPS", 8, 2), ("B1I", 12, 7), ("GPS", 10, 4), ("B1I", 13, 3),
+        ("GPS", 5, 3), ("B1I", 11, 4), ("GPS", 28, 2), ("B1I", 26, 5),
+        ("SBAS", 121, 9), ("GPS", 9, 4), ("B1I", 3, 3), ("GPS", 11, 6),
+        ("GPS", 14, 5), ("B1I", 8, 2), ("B1I", 19, 6), ("GPS", 22, 8),
+    ]
+    if len(rows) != group_channels:
+        raise SystemExit(f"pass_edges_all case: {len(rows)} rows for {group_channels} channels")
+    positions = [BLOCK_SAMPLES - 1 if group_channel % 2 == 0 else 0
+                 for group_channel in range(group_channels)]
+    paced = [paced_satellite(system_name, prn, 20, edge_block * BLOCK_SAMPLES + position,
+                             amplitude_units(0.6), rng.getrandbits(32),
+                             rng.uniform(-3000.0, 3000.0))
+             for (system_name, prn, _), position in zip(rows, positions)]
+
+    # Group B's channel 24 runs in block mode instead, with an integration longer than the case.
+    long_channel = group_channels + 24
+    specs = []
+    for channel in range(2 * group_channels):
+        group_channel = channel % group_channels
+        satellite, spacing = paced[group_channel], rows[group_channel][2]
+        if channel == long_channel:
+            specs.append(ChannelSpec(channel, satellite, spacing=spacing, length=9, shift=7))
+        else:
+            specs.append(ChannelSpec(channel, satellite, spacing=spacing, shift=5, epoch_mode=1))
+
+    blocks = 4
+    count = blocks * BLOCK_SAMPLES + TAIL_SAMPLES
+    samples = make_samples(paced, count, rng, noise_lsb=2.0)
+    setup = setup_writes(model, specs, gain_ctrl_word(True, low=50, high=300))
+
+    epochs = {spec.channel: epoch_samples(spec, blocks * BLOCK_SAMPLES) for spec in specs
+              if spec.epoch_mode}
+    for channel, found in epochs.items():
+        position = positions[channel % group_channels]
+        if found != [edge_block * BLOCK_SAMPLES + position]:
+            raise SystemExit(f"pass_edges_all case: channel {channel} has epochs at {found}, "
+                             f"not at sample {position} of block {edge_block}")
+    if run_case(setup, samples).records[long_channel]:
+        raise SystemExit(f"pass_edges_all case: channel {long_channel} closes an integration")
+    notes = {
+        "description": f"epoch mode at slow code rates on every channel but {long_channel}, "
+                       "with epochs at the last samples of passes 0 and 2 and the first samples "
+                       f"of passes 1 and 3 of block {edge_block}, so that from engine 2 on an "
+                       "epoch dump still waits in its slot when the engine's next epoch fills "
+                       f"the other; channel {long_channel} in block mode with L = 9, which "
+                       "closes no integration in the case",
+        "epochs": "; ".join(f"ch{channel}: {found[0]}" for channel, found in epochs.items()),
+    }
+    return dict(seed=seed, blocks=blocks, samples=samples, setup=setup, specs=specs, notes=notes)
+
+
 def case_bypass(seed):
     rng = random.Random(seed)
     satellites = sky(rng, [("GPS", 1, 800.0, 1.0), ("B1I", 6, -1300.0, 0.9), ("GPS", 7, 2100.0, 0.9),
@@ -774,6 +837,7 @@ CASES = {
     "burst": (case_burst, 11),
     "burst_epoch": (case_burst_epoch, 61),
     "pass_edges": (case_pass_edges, 67),
+    "pass_edges_all": (case_pass_edges_all, 71),
     "load": (case_load, 41),
     "lower_length": (case_lower_length, 43),
     "reset": (case_reset, 11),
@@ -842,7 +906,7 @@ def main(argv=None):
         build, seed = CASES[name]
         start = time.monotonic()
         records = write_case(name, build(seed), args.out)
-        print(f"{name:12s} {records:5d} records  {time.monotonic() - start:6.2f} s")
+        print(f"{name:14s} {records:5d} records  {time.monotonic() - start:6.2f} s")
     return 0
 
 

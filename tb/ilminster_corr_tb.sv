@@ -2187,6 +2187,60 @@ module ilminster_corr_tb;
     final_counters("pass_edges at the end");
   endtask
 
+  // Cycles from the last sample of a block to the last record received
+  function automatic longint last_record_cycles(input int block);
+    longint done;
+
+    done = 0;
+    for (int channel = 0; channel < channels; channel++) begin
+      for (int n = 0; n < got[channel]; n++) begin
+        if (leave_cycle[first_record[channel] + n] > done) begin
+          done = leave_cycle[first_record[channel] + n];
+        end
+      end
+    end
+    return done == 0 ? 0 : done - block_end_cycle[block];
+  endfunction
+
+  // Every channel but 52 takes its epoch on the last or first sample of a pass in the edge block,
+  // so that from engine 2 on an epoch dump still waits in its slot when the engine's next epoch
+  // fills the other. Channel 52 runs in block mode with L = 9 and must give no record.
+  task automatic test_pass_edges_all();
+    logic [31:0] overrun;
+
+    // Its own allowance of the watchdog, as for pass_edges
+    watchdog_cycles = cycle + 60_000;
+    bring_up();
+    load_case("pass_edges_all");
+    apply_setup();
+    if (!run_on) begin
+      start_run();
+    end
+    board_on     = 1'b1;
+    ready_mode   = READY_HIGH;
+    overrun      = 32'h0;
+    feeding_done = 1'b0;
+
+    fork
+      begin
+        feed(0, sample_total, PACE_NOMINAL);
+        feeding_done = 1'b1;
+      end
+      while (!feeding_done && overrun == 32'h0) begin
+        reg_read(REG_OVERRUN, overrun);
+        if (overrun != 32'h0) begin
+          fail($sformatf("pass_edges_all: OVERRUN reads %08h as block %0d comes in, so it is skipped: the epoch dumps at the pass edges of block %0d held the broadcast too long",
+                         overrun, case_taken / BLOCK - 1, EDGE_BLOCK));
+        end
+      end
+    join
+
+    finish_records("pass_edges_all");
+    $display("pass_edges_all: block %0d out %0d cycles after its last sample", EDGE_BLOCK,
+             last_record_cycles(EDGE_BLOCK));
+    final_counters("pass_edges_all at the end");
+  endtask
+
   // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
@@ -2248,7 +2302,10 @@ module ilminster_corr_tb;
       "blank_gain":   test_blank_gain();
       "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); clear_bench_state(); test_mark_lost(); end
       "overflow":     test_overflow();
-      "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); clear_bench_state(); test_pass_edges(); end
+      "epoch":        begin
+                        test_epoch(); clear_bench_state(); test_lower_length(); clear_bench_state(); test_pass_edges();
+                        clear_bench_state(); test_pass_edges_all();
+                      end
       "load_slot":    test_load_slot();
       "bypass_code0": test_bypass_code0();
       "reset_ack":    test_reset_ack();
@@ -2256,6 +2313,7 @@ module ilminster_corr_tb;
       "lower_length": test_lower_length();
       "mark_lost":    test_mark_lost();
       "pass_edges":   test_pass_edges();
+      "pass_edges_all": test_pass_edges_all();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -280,9 +280,9 @@ diff --git a/tb/ilminster_corr_tb.sv b/tb/ilminster_corr_tb.sv
      rst_core_n        = 1'b0;
      rst_reg_n         = 1'b0;
 @@ -2188,6 +2203,7 @@
-       "lower_length": test_lower_length();
        "mark_lost":    test_mark_lost();
        "pass_edges":   test_pass_edges();
+       "pass_edges_all": test_pass_edges_all();
 +      "saturate":     test_saturate();
        default:        fail($sformatf("unknown test %s", test));
      endcase

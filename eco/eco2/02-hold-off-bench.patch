@@ -164,7 +164,7 @@
 +      "holdoff":      test_holdoff();
        "time_marks":   begin test_time_marks(); clear_bench_state(); test_mark_burst(); clear_bench_state(); test_mark_lost(); end
        "overflow":     test_overflow();
-       "epoch":        begin test_epoch(); clear_bench_state(); test_lower_length(); clear_bench_state(); test_pass_edges(); end
+       "epoch":        begin
 --- a/design.json
 +++ b/design.json
 @@ -67,6 +67,7 @@
