@@ -190,8 +190,8 @@ analysis. The grid itself is built by ``flow/pdn.tcl``.
 Static IR drop inside the block is limited to 3% (54 mV) on each rail,
 counted from these feed points. The drop of the chip's grid up to the strap
 ends comes on top and belongs to the chip's own budget. Table 5 gives the
-measured figures of the base revision's recorded run SO25 (run 024, commit
-6f8d548) on the workload at the typical corner. The current is the power
+measured figures of the base revision's recorded run SO28 (run 025, commit
+c56801a) on the workload at the typical corner. The current is the power
 over 1.8 V.
 
 .. list-table:: Table 5. Power and IR drop
@@ -202,13 +202,13 @@ over 1.8 V.
      - Measured
      - Limit
    * - Power, workload, typical corner
-     - 229.6 mW
+     - 195.7 mW
      -
    * - Current per rail at 1.8 V
-     - 127.5 mA
+     - 108.7 mA
      -
    * - Worst static drop, VPWR and VGND
-     - 9.8 mV (0.54%)
+     - 8.0 mV (0.44%)
      - 54 mV (3%)
 
 Both figures count each SRAM at 5 mW from its typical view, so they are
@@ -221,8 +221,8 @@ estimates.
 trees are built inside the block and are propagated in the hand-off
 constraints. Table 6 gives the insertion delay from the clock pin to the
 21,963 register and 11 SRAM clock pins of clk_core and the 144 registers of
-clk_reg, measured by the skew check on the routed base layout L5 of run 024
-(``make skew SKEW_STAGE=8_final`` in the call of SO25, commit 6f8d548).
+clk_reg, measured by the skew check on the routed base layout of run 025
+(``make skew SKEW_STAGE=8_final`` in the call of SO28, commit c56801a).
 Means are over the registers, skew is the latest less the earliest arrival
 over registers and SRAM pins.
 
@@ -238,44 +238,44 @@ over registers and SRAM pins.
      - Skew
    * - clk_core
      - ss_100C_1v60
-     - 3.872 ns
-     - 3.944 ns
-     - 4.080 ns
-     - 0.208 ns
+     - 3.288 ns
+     - 3.437 ns
+     - 3.555 ns
+     - 0.267 ns
    * - clk_core
      - tt_025C_1v80
-     - 2.078 ns
-     - 2.154 ns
-     - 2.235 ns
-     - 0.157 ns
+     - 1.802 ns
+     - 1.883 ns
+     - 1.960 ns
+     - 0.158 ns
    * - clk_core
      - ff_n40C_1v95
-     - 1.364 ns
-     - 1.422 ns
-     - 1.474 ns
-     - 0.111 ns
+     - 1.181 ns
+     - 1.247 ns
+     - 1.301 ns
+     - 0.119 ns
    * - clk_reg
      - ss_100C_1v60
-     - 0.983 ns
-     - 1.037 ns
-     - 1.070 ns
+     - 1.140 ns
+     - 1.203 ns
+     - 1.227 ns
      - 0.087 ns
    * - clk_reg
      - tt_025C_1v80
-     - 0.568 ns
-     - 0.602 ns
-     - 0.620 ns
-     - 0.052 ns
+     - 0.649 ns
+     - 0.697 ns
+     - 0.712 ns
+     - 0.063 ns
    * - clk_reg
      - ff_n40C_1v95
-     - 0.384 ns
-     - 0.410 ns
-     - 0.421 ns
-     - 0.037 ns
+     - 0.436 ns
+     - 0.475 ns
+     - 0.484 ns
+     - 0.048 ns
 
-The 84 clock gates of clk_core sit higher in the tree and arrive earlier, at
-1.865 to 3.049 ns (2.839 ns on average) at ss and 0.682 to 1.106 ns
-(1.026 ns) at ff, in the same skew report. The chip must balance its own registers that
+The 196 clock gates of clk_core sit higher in the tree and arrive earlier,
+at 1.581 to 3.002 ns (2.628 ns on average) at ss and 0.582 to 1.109 ns
+(0.959 ns) at ff, in the same skew report. The chip must balance its own registers that
 exchange data with the block against the mean arrival of Table 6 at each
 corner. In shift mode both clocks come from the tester at 40 ns.
 
@@ -343,11 +343,12 @@ The minimum delays of 0 are tight at the fast corner. ``make
 handoff-hold`` times the written views in a plain OpenSTA session with the
 netlist, the ff parasitics and the timing model's constraints, which have
 no drivers on the ports, and prints the worst hold path from every data
-input. On the hand-off views of the layouts of run 024 (working build,
-commit 6f8d548) the smallest hold slack of any path is on an input,
-0.026 ns at ``reg_addr[4]`` in base and in eco2, followed by
-``reg_addr[9]`` at 0.029 ns. ``reg_wdata[9]`` has 0.073 ns, and
-``tm_strobe`` 0.208 ns in base and 0.209 ns in eco2. The resets, ``test_mode``, ``scan_en`` and
+input. On the hand-off views of the layouts of run 025 (working build,
+commit c56801a) the smallest hold slack of any path is on an input,
+0.035 ns at ``reg_addr[1]`` in base and in eco2, followed by
+``reg_wdata[19]`` at 0.037 ns in base and 0.038 ns in eco2.
+``reg_addr[4]`` has 0.055 ns, ``reg_wdata[9]`` 0.092 ns and ``tm_strobe``
+0.187 ns in base and 0.188 ns in eco2. The resets, ``test_mode``, ``scan_en`` and
 ``scan_in`` have no hold check in func mode. The chip must not let an
 input change before the block's mean clock arrival.
 
@@ -397,14 +398,14 @@ SRAM clock pins see about three to six times that, so every arc of ``clk0`` (the
 checks of the SRAM inputs and the read data's clock-to-output) is
 extrapolated beyond its table. Table 9 gives the slew at the eleven
 ``clk0`` pins, the larger of the rising and falling transition, from the
-skew check on the layouts of run 024 (in the calls of SO25 and SO26). The
+skew check on the layouts of run 025 (in the calls of SO28 and SO29). The
 sign-off command's clock-pin slew limit of 150 ps at the typical corner
 counts flop and latch pins only. The skew check reports the slew at every
-corner and holds it to 0.150 ns at the typical corner, which 1 pin misses
-in base and in eco2. The worst pin is ``g_group[0].u_sb1.u_macro/clk0``. The
+corner and holds it to 0.150 ns at the typical corner, which every pin
+meets in base and in eco2. The worst pin is ``g_group[0].u_sb0.u_macro/clk0``. The
 ECOs leave the clock tree and the SRAMs as they are.
 
-.. list-table:: Table 9. SRAM clock-pin slew, skew check, run 024
+.. list-table:: Table 9. SRAM clock-pin slew, skew check, run 025
    :header-rows: 1
    :widths: 28 36 36
 
@@ -412,14 +413,14 @@ ECOs leave the clock tree and the SRAMs as they are.
      - base
      - eco2
    * - ss_100C_1v60
-     - 0.194 to 0.237 ns
-     - 0.194 to 0.237 ns
+     - 0.179 to 0.227 ns
+     - 0.179 to 0.227 ns
    * - tt_025C_1v80
-     - 0.128 to 0.155 ns
-     - 0.128 to 0.155 ns
+     - 0.113 to 0.143 ns
+     - 0.113 to 0.143 ns
    * - ff_n40C_1v95
-     - 0.097 to 0.118 ns
-     - 0.097 to 0.118 ns
+     - 0.083 to 0.106 ns
+     - 0.083 to 0.106 ns
 
 The ``srams/`` views are the run-time copies that the layout read, and
 differ from the kit's in two ways. The Liberty copies drop
@@ -440,52 +441,53 @@ specification, section 10, and the Ilminster-CORR interface specification).
 Firmware that writes CONTROL for the run bit alone sets the hold-off to 0 in
 eco2, which is the base behaviour.
 
-Table 10 gives the figures of the base and eco2 layouts of run 024 (ECO 1
+Table 10 gives the figures of the base and eco2 layouts of run 025 (ECO 1
 and ECO 2 laid from their added logic onto the base, each new flop where
 its paths are shortest). Slack is given twice. The sign-off figures come
-from the recorded runs SO25 of base and SO26 of eco2, and bind. The flow's
+from the recorded runs SO28 of base and SO29 of eco2, and bind. The flow's
 routed timing extracts the wires with the router's own extraction, which
 gives about 10% more wire capacitance than the sign-off command's, and so
 reads lower slack on long wires (run 013).
 
-.. list-table:: Table 10. Base and eco2 layouts, run 024
+.. list-table:: Table 10. Base and eco2 layouts, run 025
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
      - base
      - eco2
-   * - Worst setup, func, ss, sign-off (SO25, SO26)
-     - +0.472 ns
-     - +0.253 ns
+   * - Worst setup, func, ss, sign-off (SO28, SO29)
+     - +0.400 ns
+     - +0.222 ns
    * - Worst setup, func, ss, flow
-     - +0.117 ns
-     - +0.116 ns
-   * - Worst hold, func, ff, sign-off (SO25, SO26)
-     - +0.087 ns
-     - +0.086 ns
+     - +0.190 ns
+     - +0.123 ns
+   * - Worst hold, func, ff, sign-off (SO28, SO29)
+     - +0.091 ns
+     - +0.091 ns
    * - Worst hold, func, ff, flow
-     - +0.092 ns
-     - +0.092 ns
-   * - Worst setup, shift, ss, sign-off (SO25, SO26)
-     - +2.629 ns
-     - +2.623 ns
+     - +0.096 ns
+     - +0.095 ns
+   * - Worst setup, shift, ss, sign-off (SO28, SO29)
+     - +3.426 ns
+     - +3.425 ns
    * - Flops and scan chain lengths
      - 22,106, 2,763 to 2,764
      - 22,115, 2,763 to 2,768
    * - clk_core insertion and skew at ss, skew check
-     - 4.080 and 0.208 ns
-     - 4.085 and 0.211 ns
+     - 3.555 and 0.267 ns
+     - 3.564 and 0.274 ns
    * - res_valid clock-to-output, smallest table entry, ss / tt / ff
-     - 5.20 / 2.77 / 1.82 ns
-     - 5.20 / 2.77 / 1.82 ns
+     - 4.40 / 2.37 / 1.56 ns
+     - 4.40 / 2.37 / 1.56 ns
 
 The eco2 views are written by ``make handoff HANDOFF_REV=eco2
 HANDOFF_LAYOUT=build/eco2/ilminster_corr/layout`` after ``make eco
-REV=eco2``. Their timing models and netlists differ from base; the abstract,
-the pin order and the SRAM views are the same. The views of both layouts of
-run 024 were built in the working build, where the abstract, constraint and
-pin-order checks pass. No clean clone has built them yet.
+REV=eco2``. Their timing models and netlists differ from base, and so do
+the antenna figures of the abstract's pin ``reg_wdata[24]``, whose net ECO
+2 routes again. The size, pins, pin order and SRAM views are the same. The
+views of both layouts of run 025 were built in the working build, where
+the abstract, constraint and pin-order checks pass. No clean clone has built them yet.
 
 11 The lp revision
 ==================
@@ -495,8 +497,8 @@ constraints and port budgets, and gates the clocks of its enable registers
 and SRAMs (Ilminster-CORR specification, sections 9.2 and 9.3). Firmware
 and the testbench see no difference. Its layout L5 is signed off by the
 recorded run SO20 (run 022), but on the RTL before the repairs of runs 023
-and 024, and it has not been laid out again since. Its views come from the working
-build and no release, so they are for trial integration only, and Table 11
+to 025, and it has not been laid out again since. Its views come from the
+working build and no release, so they are for trial integration only, and Table 11
 compares them with the eco2 layout of run 016, which is of the same RTL.
 
 The lp views are written by ``make lp-handoff``, and ``make

@@ -490,6 +490,8 @@ block. The epoch slots keep the budget when integrations end at the first
 and last samples of passes: the testbench's pass_edges test, in the epoch
 run, has every engine close an integration in each pass of a block with
 epochs on those samples, and the block leaves as fast as one without them.
+Its pass_edges_all test puts such epochs on every engine of both groups, and
+no block is skipped.
 
 The testbench's workload run measures block_cycles, the longest time from the
 edge that takes the last sample of a block until the last record of the
@@ -566,10 +568,24 @@ sample 1023 or when the accumulator clears. The clear terms keep the gate
 open on the edges that must reset the accumulator. In a pass a tap's gate
 therefore passes one edge for each sample that has a non-zero code, is an
 epoch sample or is sample 1023, and no other edge. A zero sample has code 0
-(section 2.2), so it holds the accumulators behind their gates. Each gate is a
-sky130_fd_sc_hd__sdlclkp_4 with its test enable on ``scan_en``, so 84 gates
-are used at 14 engines. Each clock has one tree, and the SRAM clock pins are
-balanced with the flops that drive and capture them.
+(section 2.2), so it holds the accumulators behind their gates.
+
+Eight more gates for each engine clock the registers that load only on
+known cycles: one for each of the four context words that a swap writes,
+one for the context read register, one for the pass dump words and one for
+each epoch dump slot. Each opens only on the cycles that load its words, so
+these 9,324 flops, 666 in each engine, need no enable multiplexer. The dump
+words and their meta words have no reset, because they are read only while
+the engine's full flags, which are reset, mark them as holding a dump.
+These gates stand beside the engine at group level, because the testbench
+counts every clock-gate cell inside an engine as one of its engine and tap
+gates. The layout is flat, so their place in the hierarchy changes nothing
+in the netlist's function or placement.
+
+Each gate is a sky130_fd_sc_hd__sdlclkp_4 with its test enable on
+``scan_en``, so 196 gates are used at 14 engines. Each clock has one tree,
+and the SRAM clock pins are balanced with the flops that drive and capture
+them.
 
 The tree builder makes both trees from their ports with a skew bound of
 0.15 ns. It pads every branch to the depth of the tap accumulators, which
@@ -664,9 +680,9 @@ RTL at 14 engines (81,706 cells, 996,264 um2 with scan flops): core
 starting utilization and an aspect ratio of 1.596. The flow holds every later
 run to this outline, and only trial floorplans at other engine counts derive
 their own. The engines' second epoch dump slots (section 2.3) came after the
-freeze and add 7,321 cells, so the layouts of run 024 start at 60.4% and
-reach 66.5% after placement, against the 54% that the outline was sized
-for.
+freeze. With the engines' dump and context words on clocks of their own
+(section 5), the layouts of run 025 start at 54.2% and reach 59.4% after
+placement.
 
 .. list-table:: Table 9. Trial floorplans, run 002
    :header-rows: 1
@@ -919,7 +935,10 @@ met5 straps on the west and east edges, and the IR analysis applies its
 sources there with 5 mW per SRAM.
 
 The release run SO16 of the base revision (run 015, commit 058e7a1)
-measured a worst static drop of 9.2 mV, or 0.51%, on both rails.
+measured a worst static drop of 9.2 mV, or 0.51%, on both rails. The
+recorded run SO28 of the base layout of run 025, with the engines' dump and
+context words on clocks of their own, measured 195.72 mW and a worst drop
+of 8.0 mV, or 0.44%.
 Power and drop rest on the SRAMs' 5 mW each and their typical view, so they
 are estimates.
 
@@ -1252,11 +1271,13 @@ saving is that of gating every bank of at least four bits that pays (section
      - 678
      - 49.79
 
-The engines' enable registers sit behind the engine gate, open in 58.7% of
-the cycles, and the tap dump words behind the tap gates, open in 47.3%.
-The tap pass and epoch dump words, 4,480 bits before the second epoch slot
-was added, load once a pass or at an epoch and drew 10.40 mW at their clock
-pins. The partial-sum channel state
+In that layout the engines' enable registers sat behind the engine gate,
+open in 58.7% of the cycles, and the tap pass and epoch dump words, 4,480
+bits there, behind the tap gates, open in 47.3%. Those words load once a
+pass or at an epoch and drew 10.40 mW at their clock pins. The dump words,
+now 6,720 bits in a pass word and two epoch slots for each tap, and the
+engines' context words have clocks of their own (section 5), which pass
+only the edges that load them. The partial-sum channel state
 (theta, block count, integration count and previous-prompt flag, 1,568 bits)
 loads on 0.01% of its edges and draws 7.70 mW. Only the code NCO phase, the
 carrier phase and the delay line load on most of their edges (85% of the
@@ -1384,7 +1405,7 @@ are estimates.
 9.3 Design of the lp revision
 -----------------------------
 
-The lp revision applies five patches to eco2's RTL, under ``lp/``, and
+The lp revision applies four patches to eco2's RTL, under ``lp/``, and
 changes no port, SRAM, constraint or testbench file. ``make revision
 REV=lp`` builds its tree from eco2's and fails where the tree's testbench,
 models, test cases, reference model or design.json bench entry differ from
@@ -1411,9 +1432,6 @@ eco2's. Table 21 lists the measures as built.
        buffer's queue and halves, the register port's command, access,
        hold, gain and event banks, and the clk_reg side's request and
        read data.
-   * - 05 Engine banks
-     - Each engine's four context words, its read register and its pass
-       and epoch dump words.
 
 Banks of fewer than eight bits keep their enable flops, and so do these
 wider ones: the carrier phase (it loads on nearly every cycle of a pass and
@@ -1425,16 +1443,16 @@ Every gate's enable comes from a register or shallow logic, at least 3.0 ns
 before the gate's clock at ss in synthesis, because a gate stands about
 2.3 ns earlier in the tree than the flops behind it.
 
-The engine bank gates stand beside each engine at group level, not inside
-the engine, because the testbench counts every clock-gate cell under an
-engine instance as one of the 14 engine and 70 tap gates whose edges it
-checks. The layout is flat, so the place in the hierarchy changes nothing
-in the netlist's function or placement.
+The engines' context, read and dump words need no patch, since every
+revision clocks them by gates of their own (section 5).
 
-Synthesis gives 68,347 cells, of which 19,596 are flops and 17,759 of
-those sit behind 361 gates, against eco2's 82,102 cells and 11,718 flops
-behind 84 gates. The starting utilization at eco2's outline is therefore
-49.2%, which the floorplan check holds between 47% and 55% for lp.
+In run 019, with those words in a fifth patch and before the repairs of
+runs 023 and 024, synthesis gave 68,347 cells, of which 19,596 were flops
+and 17,759 of those sat behind 361 gates, against eco2's 82,102 cells and
+11,718 flops behind 84 gates, and the starting utilization at eco2's
+outline was 49.2%. The floorplan check holds lp between 47% and 55%. On
+the current RTL, synthesis of lp gives 74,113 cells, 22,118 flops and 375
+gates (run 025).
 
 The tree step of lp (``flow/cts_lp.tcl``, run 018) builds a plain tree,
 rooted in a clkbuf_16, without the skew bound of base and the ECOs, so that

@@ -69,4 +69,8 @@ Run   Commit    Engines  Stage reached  WNS, ns   TNS, ns   Hold, ns    Overflow
 024   6f8d548   14       sign-off       0         0         +0.087      0         0      1,293,930    SO25, base L5: SIGNOFF PASS, +0.472
 024   6f8d548   14       sign-off       0         0         +0.086      0         0      1,297,190    SO26, eco2 on L5: SIGNOFF PASS, +0.253
 024   6f8d548   14       sign-off       0         0         +0.087      0         0      1,295,640    SO27, eco1 on L5: SIGNOFF PASS, +0.428
+025   59c15ad   14       ECO layouts    0         0         +0.096 ff   0         0      n/a          dump clocks: start 54.2%, +0.190; ECOs no cell
+025   c56801a   14       sign-off       0         0         +0.091      0         0      1,180,114    SO28, base: SIGNOFF PASS, +0.400, 195.72 mW
+025   c56801a   14       sign-off       0         0         +0.091      0         0      1,183,330    SO29, eco2: SIGNOFF PASS, +0.222
+025   e263d07   14       sign-off       0         0         +0.091      0         0      1,181,731    SO30, eco1: SIGNOFF PASS, +0.382
 ====  ========  =======  =============  ========  ========  ==========  ========  =====  ===========  ==========================================
